@@ -238,10 +238,14 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Read in functional mode, with scan_en low: scan_en is timed in neither mode of sign-off
+# (held low in func, high in shift), and free it reads as the worst path by 1.8 ns.
 estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -corner ss -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $::env(PNR_DIR)/3_place_detail.timing.rpt
 puts [format "TIMING after detailed placement at SS: WNS %.1f ps, TNS %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+unset_case_analysis [get_ports scan_en]
 
 write_stage 3_place_detail

@@ -37,6 +37,10 @@ if {$unmatched > 0 || $unconstrained > 0 || [llength $unconnected] > 0} {
 set start [clock seconds]
 remove_buffers
 buffer_ports
+# Placement is timed in functional mode, with scan_en held low as the functional constraints
+# hold it. Left free, scan_en's budget on the core clock made its unbuffered net the worst
+# path to 14,895 endpoints (WNS -278.7 ps), and the placer's timing weights went to it.
+set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density $place_density
 set runtime [expr {[clock seconds] - $start}]
 puts "RUNTIME global placement $runtime s on $::env(THREADS) threads"

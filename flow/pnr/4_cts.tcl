@@ -20,13 +20,18 @@ proc sinks_of {net} {
 # CLOCK GATE CLONES
 # The run gate clocks the whole decode datapath, about 7,900 registers over the full die.
 # Built as one gated tree, its branch sits a full tree depth behind the free registers. It
-# is cloned instead, one copy for each cluster of at most 32 registers at the cluster's
-# centre, so that every gate is a leaf-level sink of the one tree like the other gates.
-# Every other gate is cloned the same way, and a cluster wider than 40 um is split again.
-# The Q FIFO's octet gates, 72 registers each spread along the lanes, gave their registers
-# up to 335 ps of clock slew as single gates, and still 200 ps in clusters of 18.
-set clone_size 32
-set clone_span [expr {40 * [$block getDbUnitsPerMicron]}]   ;# widest cluster, in x plus y
+# is cloned instead, one copy for each cluster of at most 16 registers within 30 um (x plus
+# y) at the cluster's centre, so that every gate is a leaf-level sink of the one tree. Every
+# other gate is cloned the same way. The Q FIFO's octet gates, 72 registers each spread
+# along the lanes, gave their registers up to 335 ps of clock slew as single gates.
+# Each gate and copy drives its registers itself, with the ICGx5 drive, and the tree below
+# the gates is not built: in run f5 the builder put three to five buffers below 998 of the
+# 1,706 gates (3,030 of its 3,906 buffers; 1,210 um2 of BUFx12 in all), the gates and tree
+# buffers sat most in the bins of 2.16 um filled to 90% and more, and detailed routing
+# ended its first pass with 50,665 markers. Clusters of 32 left
+# 10,086 clock pins over 60 ps at SS with ICGx5 drivers; 16 within 30 um left 20 (run q3).
+set clone_size 16
+set clone_span [expr {30 * [$block getDbUnitsPerMicron]}]   ;# widest cluster, in x plus y
 proc split_by_location {iterms} {
   set points {}
   foreach iterm $iterms {
@@ -90,6 +95,12 @@ foreach gate [$block getInsts] {
   puts "CTS [$gate getName]: [llength $sinks] sinks in [llength $clusters] clusters"
 }
 puts "CTS $clones clock gate clones"
+set gate_master [$db findMaster ICGx5_ASAP7_75t_R]
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    $gate swapMaster $gate_master
+  }
+}
 global_connect
 
 # The enable now reaches every copy, so its net is buffered again before the tree.
@@ -97,14 +108,16 @@ estimate_parasitics -placement
 repair_design
 
 # TREE
-# LVT buffers throughout, BUFx12 at the root. The gates and the SRAM clock pins go on the
-# builder's separate tree for sinks with insertion delay, and the latency balancer pads
-# each of its branches to the register tree. An SRAM so gets the insertion delay of the
-# registers around it, while one hung on the nearest free register leaf was up to 500 ps
-# late, because the datapath around the state macros is all gated.
+# LVT buffers throughout, BUFx12 at the root. The tree is built on the two clock roots only
+# (-clk_nets), so that the gates' own nets get no tree. The gates and the SRAM clock pins go
+# on the builder's separate tree for sinks with insertion delay, and the latency balancer pads
+# each of its branches to the register tree. Its leaf clusters are held to 8 sinks within
+# 30 um: unbounded, one BUFx8 leaf drove two SRAM clock pins at the north edge and two gates
+# 90 um south of them at a slew of 348 ps (run q).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable \
+  -sink_clustering_enable -clk_nets {clk cfg_clk} \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
   -repair_clock_nets
 
 detailed_placement
