@@ -61,7 +61,8 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -max_passes 5 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 unset_dont_use {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
-repair_timing -hold -hold_margin 5 -allow_setup_violations -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+# As at the earlier stages, a hold buffer may not take setup slack.
+repair_timing -hold -hold_margin 5 -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 set_dont_use $dont_use_cells
 unset_dont_touch $lockup_latches
 
