@@ -67,9 +67,11 @@ $(PNR)/5_route_global.odb: $(PNR_SCRIPTS)/5_route_global.tcl $(PNR)/4_repair.odb
 $(PNR)/5_route.odb: $(PNR_SCRIPTS)/5_route.tcl $(PNR)/5_route_global.odb
 	$(call pnr_stage,5_route)
 
-# The ECO stage repairs what the extracted parasitics still miss, and copies a clean database.
-$(PNR)/5_eco.odb: $(PNR_SCRIPTS)/5_eco.tcl $(PNR)/5_route.odb
+# The ECO stage chooses on the extracted parasitics what they still miss, and makes those
+# changes on the routed database in a session of its own.
+$(PNR)/5_eco.odb: $(PNR_SCRIPTS)/5_eco.tcl $(PNR_SCRIPTS)/5_eco_apply.tcl $(PNR)/5_route.odb
 	$(call pnr_stage,5_eco)
+	$(call pnr_stage,5_eco_apply)
 
 $(PNR)/6_final.odb: $(PNR_SCRIPTS)/6_final.tcl $(PNR)/5_eco.odb
 	$(call pnr_stage,6_final)

@@ -3,111 +3,170 @@ source [file join [file dirname [info script]] platform.tcl]
 read_stage 5_route 1
 set block [ord::get_db_block]
 
-# extract_parasitics drops the router's patches (minimum-area and enclosure fills), so a
-# database is never written after it: an unchanged block is copied as routed.
-proc copy_routed {} {
-  set copy $::env(PNR_DIR)/5_eco.odb
-  file copy -force $::env(PNR_DIR)/5_route.odb $copy
-  # the copy keeps the routed file's time, and make must see it as new
-  file mtime $copy [clock seconds]
-}
+# extract_parasitics drops the router's patches (minimum-area and enclosure fills), so no
+# database is written in this session. It decides the changes on the extracted parasitics and
+# writes them to 5_eco.changes.tcl, which 5_eco_apply.tcl makes on the routed database.
+set changes_file $::env(PNR_DIR)/5_eco.changes.tcl
 
 # EXTRACTED PARASITICS
-proc read_extracted {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  set spef $::env(PNR_DIR)/$name.spef
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-}
+# The kit has one extraction model, read at both corners.
 define_process_corner -ext_model_index 0 X
-read_extracted 5_eco.before
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+set spef $::env(PNR_DIR)/5_eco.before.spef
+write_spef $spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
 report_slacks "after detailed route"
 
-# An ECO mends the last few violations. A larger miss goes back to placement or the RTL,
-# because the cells that repair would add cannot be placed and routed without moving others.
+# Both are read in functional mode, with scan_en low, as sign-off reads them: scan_en is held
+# in both modes, so its paths into the scan enables are timed in neither. The kit's scan flops
+# time SI without a condition, so the shift hops stay in the hold figure.
 set_case_analysis 0 [get_ports scan_en]
-set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
-unset_case_analysis [get_ports scan_en]
-set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
+proc worst {kind} {
+  set worst 1.0
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    set slack [sta::worst_slack_scene $scene $kind]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst * 1e12}]
+}
+set setup_wns [worst max]
+set hold_wns [worst min]
+puts [format "ECO before: setup WNS %.1f ps, hold WNS %.1f ps (functional mode, SS and FF)" $setup_wns $hold_wns]
+
+# An ECO mends the last few violations. A larger miss goes back to placement or the RTL.
 set eco_limit [expr {[info exists ::env(ECO_LIMIT)] ? $::env(ECO_LIMIT) : -50.0}]
+set changes [open $changes_file w]
+puts $changes "# Written by 5_eco.tcl: threshold swaps, made by 5_eco_apply.tcl on the routed database."
 if {$setup_wns >= 0 && $hold_wns >= 0} {
   puts "ECO none needed"
-  copy_routed
+  close $changes
   exit
 }
 if {$setup_wns < $eco_limit || $hold_wns < $eco_limit} {
   puts [format "ECO skipped: setup WNS %.1f ps, hold WNS %.1f ps, beyond the %.0f ps an ECO mends" \
     $setup_wns $hold_wns $eco_limit]
-  copy_routed
+  close $changes
   exit
 }
 
-# REPAIR
-# Buffer removal, pin swaps and gate cloning change the loads of nets that keep their cells,
-# so they are left out and every net of a new or changed cell is routed again.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-# The resizer cannot build its trees from guides read back with the database (RSZ-0074), so it
-# sizes on placement estimates; the routed result is extracted again at the end.
-estimate_parasitics -placement
-set lockup_latches [get_cells -quiet scan_lockup_*]
-set_dont_touch $lockup_latches
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -max_passes 5 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-unset_case_analysis [get_ports scan_en]
-unset_dont_use {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
-# As at the earlier stages, a hold buffer may not take setup slack.
-repair_timing -hold -hold_margin 5 -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-set_dont_use $dont_use_cells
-unset_dont_touch $lockup_latches
-
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "ECO [llength $changed] new or resized cells"
-
-# PLACEMENT OF THE CHANGED CELLS
-# Unchanged cells are locked, so only new and resized cells move.
-detailed_placement
-check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# ROUTING OF THEIR NETS
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set nets [$net getName] $net
+# THRESHOLD SWAPS
+# The kit's R, L and SL cells of one function share their footprint and pins, so a swap moves
+# no wire and the extracted parasitics stay valid. Setup paths get faster flavours, hold paths
+# slower ones where the cell keeps setup slack. Clock gates, the tree and the macros are left
+# alone, and registers too but for the one that launches a setup path (below).
+set margin 5.0                           ;# ps, sought at both corners
+set hold_keep 30.0                       ;# ps of setup slack that a cell must keep to be slowed
+set faster {_R _L _L _SL}
+set slower {_SL _L _L _R}
+proc twin {inst order} {
+  set name [get_property [get_lib_cells -of_objects $inst] name]
+  foreach {from to} $order {
+    if {[string match *_ASAP7_75t$from $name]} {
+      set twin [string range $name 0 end-[string length $from]]$to
+      if {[llength [get_lib_cells -quiet */$twin]] > 0} {
+        return $twin
+      }
     }
   }
+  return ""
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# The cells of a path that may be swapped: its combinational cells, and for setup also the
+# register that launches it, when that register's own hold slack can spare a faster flavour.
+# A path object lives only until the next timing update, which a slack query can start, so
+# each round first copies its paths' output pins and only then reads slack and swaps.
+proc path_outputs {paths} {
+  set result {}
+  foreach path $paths {
+    set pins {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    lappend result $pins
+  }
+  return $result
+}
+proc candidates {pins launch} {
+  set cells {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    set inst [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {[regexp {^(clkbuf|clock_delay|delaybuf|clkload)} [get_full_name $inst]] || [regexp {^(ICG|DLL|fakeram)} $master]} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF)} $master]
+        && !($launch && [llength $cells] == 0 && [get_property $pin slack_min] * 1e12 > $::hold_keep_launch)} {
+      continue
+    }
+    lappend cells [list $inst $pin]
+  }
+  return $cells
+}
+set hold_keep_launch 20.0                ;# ps of hold slack that a launching register must keep
+set swaps [dict create]
+proc swap {inst twin} {
+  replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+  dict set ::swaps [[sta::sta_to_db_inst $inst] getName] $twin
+}
+
+for {set round 0} {$round < 8} {incr round} {
+  set outputs [path_outputs [find_timing_paths -path_delay max -corner ss -group_path_count 2000 \
+                               -endpoint_path_count 1 -slack_max $margin]]
+  set chosen [dict create]
+  foreach pins $outputs {
+    foreach entry [candidates $pins 1] {
+      set inst [lindex $entry 0]
+      set twin [twin $inst $faster]
+      if {$twin ne ""} {
+        dict set chosen [get_full_name $inst] [list $inst $twin]
+      }
+    }
+  }
+  dict for {name entry} $chosen {
+    swap {*}$entry
+  }
+  puts [format "ECO setup round %d: %d cells faster, setup WNS %.1f ps" $round [dict size $chosen] [worst max]]
+  if {[dict size $chosen] == 0} {
+    break
   }
 }
-puts "ECO [dict size $nets] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(PNR_DIR)/5_eco.drc.rpt -verbose 1
-
-write_stage 5_eco
-read_extracted 5_eco.after
-report_slacks "after the ECO"
-
+for {set round 0} {$round < 8} {incr round} {
+  set outputs {}
+  foreach corner {ff ss} {
+    lappend outputs {*}[path_outputs [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+                                        -endpoint_path_count 1 -slack_max $margin]]
+  }
+  set chosen [dict create]
+  foreach pins $outputs {
+    foreach entry [candidates $pins 0] {
+      lassign $entry inst pin
+      set twin [twin $inst $slower]
+      if {$twin ne "" && [get_property $pin slack_max] * 1e12 > $hold_keep} {
+        dict set chosen [get_full_name $inst] [list $inst $twin]
+      }
+    }
+  }
+  dict for {name entry} $chosen {
+    swap {*}$entry
+  }
+  puts [format "ECO hold round %d: %d cells slower, hold WNS %.1f ps, setup WNS %.1f ps" $round [dict size $chosen] [worst min] [worst max]]
+  if {[dict size $chosen] == 0} {
+    break
+  }
+}
+dict for {name twin} $swaps {
+  puts $changes [list eco_swap $name $twin]
+}
+close $changes
+puts [format "ECO %d cells swapped; setup WNS %.1f ps, hold WNS %.1f ps with the same parasitics" \
+  [dict size $swaps] [worst max] [worst min]]
+unset_case_analysis [get_ports scan_en]
+report_slacks "after the swaps"
