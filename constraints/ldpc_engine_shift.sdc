@@ -69,8 +69,12 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 
 # CLOCKS TOGETHER
 # Both clock pins are fed from one test clock in shift, so clk and cfg_clk are timed together
-# and chain 0's hop through its lockup latch gets its setup and hold checks. The request
-# synchronizer's first stage still sees the port clock's registers about 300 ps early at FF,
-# because the port clock's tree is short. In shift every scan flop loads its scan input, so
-# that D input captures nothing and its hold check is dropped.
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_register_file.u_request_sync.stage1*/D}]
+# and chain 0's hop through its lockup latch gets its setup and hold checks. The port clock's
+# tree is short (its registers see the clock about 130 ps after the pin, the core's about
+# 460 ps at SS), so the register port's paths into the core clock's registers, the request
+# synchronizer's first stage and the qualified command and write words, read up to 211 ps
+# short of hold at SS (373 endpoints in run f6). In shift every scan flop loads its scan
+# input, so a D input captures nothing: the hold check of the core clock's D inputs from the
+# port clock is dropped. The scan inputs keep theirs, and so does every path within a clock.
+set_false_path -hold -from [get_clocks cfg_clk] \
+  -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]

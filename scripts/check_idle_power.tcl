@@ -48,6 +48,15 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # The extraction reaches the timer only through a SPEF: without read_spef the nets carry
+  # their pin loads alone, which read the insertion delay about 130 ps short at SS.
+  set spef [file tempfile spef_path .spef]
+  close $spef
+  write_spef $spef_path
+  if {[catch {read_spef $spef_path} message]} {
+    cannot_run "cannot read the extracted parasitics: $message"
+  }
+  file delete $spef_path
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement
