@@ -75,7 +75,7 @@ Own checks on the final database (``make own-checks``, 4 threads)
   SS with extracted parasitics, insertion 392.9 to 525.4 ps, SRAM clock pins 433.6 to
   498.6 ps: fail. Idle power: still running when this was written.
 
-The layout picture ``runs/layout.png`` is this run's final database.
+The layout picture ``runs/layout.png`` showed this run's final database until run f6 replaced it.
 
 Sign-off s03 (full run, 12 cores, 86 min)
   SIGNOFF FAIL: 20 checks passed; rtl, routing, drc, lvs, clocks, electrical and constrained
