@@ -162,3 +162,34 @@ pins first. The third::
 
 The sought margin of 5 ps was not reached: the second setup round found no cell left with a
 faster flavour on the paths under it.
+
+f6: own checks and sign-off s05 (not finished)
+----------------------------------------------
+
+Own checks on 6_final (4 threads): scan_shift pass (8 chains of 2,577 or 2,578 flops),
+reset_x pass, vt_share pass (SLVT 5.80% of 129,073 cells), outline pass, utilization fail
+(55.41%: 18,871.2 um2 of cells; limit 55%). The skew and idle power checks ran too, but
+their figures (74.3 ps; 37.6%) are void: both scripts extracted the parasitics without
+reading them back as a SPEF, so the timer saw pin loads only and put the insertion about
+130 ps short. Both now read the SPEF (41ce65e).
+
+The full sign-off (``signoff run signoff/ldpc_engine.toml -j 12 --record``) was stopped with
+the machine while it ran its exceptions check, so it gave no verdict. The checks that had
+ended:
+
+- pass: lock, size, structure, design, bench (15 of 15), coverage, equiv, gatesim (22 of
+  22), mutants (the three survivors listed in the README), drc (191 of 952 windows; 70,848
+  markers in 17 rules that the check does not judge), placement, grid, macros, crossings,
+  parasitics, corners, power. N/A: frozen, rebuilt, antenna.
+- lvs and rtl: every item passed; each check failed only on its pending row, which no longer
+  applies, so both rows are removed.
+- electrical: slew over 0.32 ns on 25 pins at SS, 33 at TT and 102 at FF, in both modes; the
+  worst was u_ldpc_decoder.u_fifo.entry[7].octet[3].u_gate.u_icg_clone_20/SE at 0.352 ns,
+  on the scan_en net into the gate copies.
+- slack: every functional item passed. Shift-mode hold failed: -211 ps at SS on 373
+  endpoints, -176 ps at TT, -156 ps at FF, every one a path from a port clock register into
+  a core clock register's D input (for example u_cfg_port.request_wdata[11] to
+  u_register_file.cycle_time1[11]/D). The port clock's tree reaches its registers about
+  130 ps after the pin, the core clock's about 460 ps, and in shift both come from one test
+  clock. In shift a scan flop loads its scan input, so a D input captures nothing; the shift
+  constraints now drop hold from the port clock into core D inputs only (41ce65e).

@@ -156,6 +156,15 @@ does not give that figure.
      - 0
      - 50,665 after the first pass
      - 4,233 + 572 hold buffers; skew 64.8 ps estimated; 56.48% utilization
+   * - f6
+     - 026988a RTL, e2074ae flow
+     - GDS (detailed route extracted, ECO swaps)
+     - +4.1 after the ECO (-25.8 before)
+     - 0 (-1.05 before)
+     - +2.5 functional, SS and FF
+     - 0
+     - 0 router violations after 5 passes
+     - 2,492 gate clones, 5,775 delay stages, 2,865 + 703 hold buffers; 55.41% utilization
 
 Sign-off runs
 -------------
@@ -206,3 +215,5 @@ Records
 - ``f2_frozen_rtl.rst``: the frozen RTL through placement, the tree, repair and global route.
 - ``r09_setup_rtl.rst``: carry count copies in the state stream, and why the row state split waits.
 - ``f5_closure.rst``: runs f3 to f5, the sign-off misses of f2 worked through by class.
+- ``f6_closure.rst``: placement timed in functional mode, clock gates without a tree below
+  them, the first detailed route since f2 and the ECO stage's threshold swaps.
