@@ -26,10 +26,17 @@ unset_case_analysis [get_ports scan_en]
 # covered too, and at both corners at once. A hold buffer may not take setup slack. A margin
 # of 20 ps here took 14,296 buffers, against 3,168 at 10 ps, and global route adds its own.
 # The lockup latches are released for hold repair, which must buffer the hop into them.
+# scan_en is held at a constant in both modes of sign-off, so no path that starts at it is
+# timed there, and hold buffers on its net only load it: its paths are left out here.
+set_false_path -from [get_ports scan_en]
 unset_dont_touch $lockup_latches
 unset_dont_use {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
 repair_timing -hold -hold_margin 12 -setup_margin 10
 set_dont_use $dont_use_cells
+# Hold buffers load nets that the slew repair above had already judged: slew is repaired again.
+set_dont_touch $lockup_latches
+repair_design -slew_margin 20 -cap_margin 10
+unset_dont_touch $lockup_latches
 detailed_placement
 check_placement -verbose
 

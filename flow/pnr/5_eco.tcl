@@ -42,11 +42,6 @@ puts [format "ECO before: setup WNS %.1f ps, hold WNS %.1f ps (functional mode, 
 set eco_limit [expr {[info exists ::env(ECO_LIMIT)] ? $::env(ECO_LIMIT) : -50.0}]
 set changes [open $changes_file w]
 puts $changes "# Written by 5_eco.tcl: threshold swaps, made by 5_eco_apply.tcl on the routed database."
-if {$setup_wns >= 0 && $hold_wns >= 0} {
-  puts "ECO none needed"
-  close $changes
-  exit
-}
 if {$setup_wns < $eco_limit || $hold_wns < $eco_limit} {
   puts [format "ECO skipped: setup WNS %.1f ps, hold WNS %.1f ps, beyond the %.0f ps an ECO mends" \
     $setup_wns $hold_wns $eco_limit]
@@ -162,6 +157,84 @@ for {set round 0} {$round < 8} {incr round} {
     break
   }
 }
+
+# SLEW
+# Slew is checked with scan_en free, since the scan enable nets switch in shift, at each corner
+# against the limits less a margin (set_max_transition in this session only: the tighter of
+# it and Liberty's limit holds). The driver of each net over it gets a faster flavour where its
+# output keeps hold slack. A pin that no swap mends is counted and left to the report.
+set slew_goal 290.0                      ;# ps, against Liberty's 320 ps
+proc slew_violators {corner} {
+  set report [file tempfile report_path .rpt]
+  close $report
+  report_check_types -max_slew -violators -corner $corner -digits 1 > $report_path
+  set pins {}
+  set fh [open $report_path]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "ECO: unparsed line in the slew report: $line"
+    }
+  }
+  close $fh
+  file delete $report_path
+  return $pins
+}
+# The first pins left in the last round are named in the log.
+proc slew_left {corner name reason} {
+  if {$::slew_named < 10} {
+    puts "ECO slew left at $corner: $name, [get_property [get_pins $name] slew_max] ps, $reason"
+    incr ::slew_named
+  }
+}
+unset_case_analysis [get_ports scan_en]
+set_max_transition $slew_goal [current_design]
+set slew_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set chosen [dict create]
+  set over 0
+  set stuck 0
+  set slew_named 0
+  foreach corner {ss ff} {
+    foreach name [slew_violators $corner] {
+      incr over
+      set pin [get_pins $name]
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      if {[llength $driver] != 1} {
+        incr stuck
+        slew_left $corner $name "driven from a port"
+        continue
+      }
+      set inst [get_cells -of_objects $driver]
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      set twin [twin $inst $faster]
+      if {[regexp {^(clkbuf|clock_delay|delaybuf|clkload)} [get_full_name $inst]] || [regexp {^(ICG|DLL|fakeram|TIE)} $master]
+          || $twin eq "" || [get_property $driver slack_min] * 1e12 <= $hold_keep_launch} {
+        incr stuck
+        slew_left $corner $name "driver [get_full_name $inst] ($master) kept"
+        continue
+      }
+      dict set chosen [get_full_name $inst] [list $inst $twin]
+    }
+  }
+  dict for {name entry} $chosen {
+    swap {*}$entry
+  }
+  incr slew_swaps [dict size $chosen]
+  puts [format "ECO slew round %d: %d pins over %.0f ps at SS and FF, %d drivers faster, %d without a swap" \
+    $round $over $slew_goal [dict size $chosen] $stuck]
+  if {[dict size $chosen] == 0} {
+    break
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts [format "ECO after the slew swaps: setup WNS %.1f ps, hold WNS %.1f ps (functional mode)" [worst max] [worst min]]
+
 dict for {name twin} $swaps {
   puts $changes [list eco_swap $name $twin]
 }

@@ -43,11 +43,18 @@ foreach port [$block getBTerms] {
   }
 }
 set_dont_touch $port_nets
+# scan_en is held at a constant in both modes of sign-off, so no path that starts at it is
+# timed there, and hold buffers on its net only load it: its paths are left out here.
+set_false_path -from [get_ports scan_en]
 # Hold at FF lost 20 ps from here to the extracted database in f2, which the ECO stage mends.
 repair_timing -hold -hold_margin 15 -setup_margin 5
 unset_dont_touch $port_nets
 puts "REPAIR [repair_scan_hold 15 -global_routing] delay cells on scan inputs"
 set_dont_use $dont_use_cells
+# Hold buffers load nets that the slew repair above had already judged: slew is repaired again.
+set_dont_touch $lockup_latches
+repair_design -slew_margin 20 -cap_margin 10
+unset_dont_touch $lockup_latches
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/5_route_global.incremental.rpt
