@@ -10,7 +10,7 @@ ASAP7 block at 1.0625 GHz (941 ps) with four 256x256 SRAMs for the code block's 
 
 ![layout](runs/layout.png)
 
-The picture is the final database of run f2 (cells in blue, SRAMs in yellow, pins in red), drawn by `make layout-image LAYOUT_STAGE=6_final`.
+The picture is the final database of run f6 (cells in blue, SRAMs in yellow, pins in red), drawn by `make layout-image LAYOUT_STAGE=6_final`.
 
 ## Targets and results
 
@@ -88,8 +88,16 @@ input is timed on the port clock, shift mode times both clocks together, and hol
 at 12 and 15 ps margins without taking setup slack, with the nets of the input ports' buffers
 held out of it. f5 reached global route with setup at -9.3 ps and hold met at both corners,
 but its detailed route ended its first pass with 50,665 markers, mostly on M2 where the cells
-are densest (`runs/f5_global_route.png`), and was stopped. The newest routed database is still
-f2's, which the picture above shows.
+are densest (`runs/f5_global_route.png`), and was stopped.
+
+Run f6 (`runs/f6_closure.rst`) timed global placement with scan_en held low, cloned every
+clock gate into clusters of at most 16 registers within 30 um with no tree below the copies,
+and routed with 0 router violations in 62 minutes. Extracted, it read setup -25.8 ps at SS
+before the ECO stage and +4.1 ps after its 708 threshold swaps, with functional hold +2.5 ps.
+Its sign-off was stopped with the machine before it ended: lvs and rtl passed every item,
+electrical (scan-enable slew, 0.352 ns) and shift-mode hold (the port clock's short tree) were
+open, and utilization was 55.41%. Its build folder was lost, so run f7 (`runs/f7_closure.rst`)
+builds every stage again from the committed files.
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit 0851d75 in 20 min 45 s:
 the bench and mutant checks of the sign-off, the flow to global placement, the early
