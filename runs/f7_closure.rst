@@ -32,3 +32,46 @@ the rest, on f7's placement::
 Most pads need one to three BUFx2 stages, too few for an HB4xp67, so the area fell by only
 77 um2 (0.08 points of utilization), and the coarser stage put the body of the distribution
 15 ps wider. x1 was stopped in its repair stage and not taken further.
+
+f7: tree, repair and global route
+---------------------------------
+
+The flow of commit 3267fda adds two things to f6's
+from the tree on: scan_en's own paths are left out of hold repair, since both sign-off modes
+hold scan_en at a constant and time none of them, and slew is repaired again after each hold
+repair. The tree is f6's::
+
+    CTS 2492 clock gate clones
+    TIMING clock clk at SS: 20546 sinks, insertion 489.5 to 544.0 ps, median 505.6 ps, skew 54.5 ps (25.0 ps without the first and last 1%)
+    RSZ-0032 Inserted 2864 hold buffers.                                       (f6: 2,865)
+    TIMING after repair at SS: setup WNS 15.3 ps, TNS 0.0 ps, hold WNS 16.8 ps, TNS 0.0 ps
+    TIMING after repair at FF: setup WNS 196.2 ps, TNS 0.0 ps, hold WNS 7.2 ps, TNS 0.0 ps
+
+so scan_en's hold buffers at the tree stage were one. Global route, 8 threads, 1,395 s::
+
+    M2 34.79%, M3 29.01%, M4 22.44%, M5 10.93%, M6 14.42%, M7 1.91%; no overflow on any layer
+    GRT-0018 Total wirelength: 1324790 um
+    TIMING clock clk at SS: 20546 sinks, insertion 497.6 to 565.6 ps, median 518.9 ps, skew 67.9 ps (33.5 ps without the first and last 1%)
+    TIMING after global route at SS: setup WNS -61.6 ps, TNS -5727.2 ps, hold WNS 8.4 ps, TNS 0.0 ps
+    RSZ-0032 Inserted 618 hold buffers.                                        (f6: 703)
+    TIMING after global route repair at SS: setup WNS 8.7 ps, TNS 0.0 ps, hold WNS 30.1 ps, TNS 0.0 ps
+    TIMING after global route repair at FF: setup WNS 180.1 ps, TNS 0.0 ps, hold WNS 12.2 ps, TNS 0.0 ps
+
+At global route 85 fewer hold buffers went in than in f6, which had put them on scan_en's
+nets. The hold figures after repair leave out scan_en's paths, as sign-off does. Read on this
+database with global-route parasitics (own scratch script, not committed), no pin was over
+290 ps of slew at SS or FF, with scan_en free or held low.
+
+f7: detailed route
+------------------
+
+12 threads, 1 h 39 min 49 s in the router (6,645 s for the stage), peak 40.6 GB. This
+machine ran about 1.8 times slower than f6's (pass 0 took 37 min against 20.5)::
+
+    iteration   0       1      2      3    4    5    6    7 (stubborn tiles)
+    markers     38,280  4,241  2,469  34   5    4    4    0
+    Total wire length = 1081783 um.   Total number of vias = 1448228.
+
+The four markers left after iteration 4 were three M3 spacings between signal wires and
+supply vias and one V4 cut spacing on a clock leaf net; the stubborn-tile iteration 7
+cleared them.
