@@ -75,3 +75,75 @@ machine ran about 1.8 times slower than f6's (pass 0 took 37 min against 20.5)::
 The four markers left after iteration 4 were three M3 spacings between signal wires and
 supply vias and one V4 cut spacing on a clock leaf net; the stubborn-tile iteration 7
 cleared them.
+
+f7: ECO stage
+-------------
+
+Extracted with the kit's rules, read at SS and FF, 4 threads for the stage (455 s, then 307 s
+to apply)::
+
+    TIMING after detailed route at SS: setup WNS -35.8 ps, TNS -560.1 ps, hold WNS 0.0 ps, TNS 0.0 ps
+    TIMING after detailed route at FF: setup WNS 196.4 ps, TNS 0.0 ps, hold WNS -8.0 ps, TNS -42.9 ps   (scan_en free)
+    ECO before: setup WNS -35.8 ps, hold WNS 1.5 ps (functional mode, SS and FF)
+    ECO setup round 0: 673 cells faster, setup WNS 5.5 ps
+    ECO hold round 0: 2 cells slower, hold WNS 1.5 ps, setup WNS 5.5 ps
+    ECO slew round 0: 511 pins over 290 ps at SS and FF, 12 drivers faster, 148 without a swap
+    ECO slew round 1: 473 pins over 290 ps at SS and FF, 9 drivers faster, 148 without a swap
+    ECO slew round 2: 464 pins over 290 ps at SS and FF, 0 drivers faster, 464 without a swap
+    ECO 687 cells swapped on the routed database
+    TIMING after the ECO at SS: setup WNS 5.5 ps, TNS 0.0 ps, hold WNS 0.0 ps, TNS 0.0 ps
+
+Worst endpoints after the ECO (``5_eco.timing.rpt``; functional mode)::
+
+    setup, SS   u_ldpc_decoder.u_positions.position[26].finished_min2[0][0]/D        5.5 ps
+                u_ldpc_decoder.u_positions.position[26].finished_min2[1][0]/D        5.9 ps
+                u_ldpc_decoder.group[2].u_lanes.lane[1].u_lane.magnitude[0]/D        7.0 ps
+    hold, FF    u_ldpc_decoder.u_stream.chunks[1]/SI                                 1.5 ps
+                u_hard_decision_unload.done/SI                                       5.4 ps
+                app_bank[0].u_app_ram.u_macro/wd_in[35]                              5.4 ps
+    hold, SS    u_ldpc_decoder.u_positions.position[18].finished_signs[0][14]/SI    20.0 ps
+
+The FF hold misses with scan_en free are on scan-enable pins, which neither mode times.
+
+Slew: the extracted parasitics put 511 pins over 290 ps where the global-route estimate had
+none. Two nets, read in scratch sessions (own scripts, not committed) on the global route
+database with the flow's estimate and on the routed one with the kit's extraction::
+
+    net30749 (BUFx12f SL, 93 loads)    estimate: 17.9 fF of wire, 238.8 ps at _133995_/B
+                                        extracted: 17.0 fF of wire, 306.2 ps (327.7 ps in the ECO session, after its setup swaps)
+    net32065 (BUFx16f SL, 36 SE pins)  estimate: 32.2 fF of wire, 247.1 ps at u_icg_clone_20/SE
+                                        extracted: 38.4 fF of wire, 350.5 ps
+
+On the first net the wire capacitance agrees and the slew still reads 28% longer extracted, so
+the estimate's shortfall is mostly wire resistance. The flow's repairs aim at 20% below the
+limit (256 ps) on an estimate that reads 25 to 40% short on such nets, and their drivers are
+already the largest SLVT buffers, so no swap mends them: each needs its loads split before
+routing, with a slew margin that covers the estimate's shortfall or an estimate calibrated to
+the extraction.
+
+f7: own checks on the final database
+------------------------------------
+
+3 threads each, beside the sign-off::
+
+    PASS vt_share: SLVT 5.26% of 128971 cells (limit 32%), LVT 37112, RVT 85074, SLVT 6785
+    FAIL utilization: 55.40% (cells 18858.5 um2, macros 31493.9 um2, core 90895.1 um2), target 53% within 2 points
+    PASS outline_ratio: die 335.016 x 279.180 um, 1.2000 to 1
+    FAIL clock_skew: 94.8 ps over 20536 registers of clk (limit 80 ps), insertion delay 443.9 to 538.8 ps, mean 474.5 ps,
+         SRAM clock pins 448.5 to 496.2 ps, at SS, parasitics extracted
+    FAIL idle_power: idle standard-cell power 23.541 mW is 34.1% of 69.100 mW at full load on four groups (limit 15%), TT, parasitics extracted
+
+These are the first skew and idle figures read with the extraction actually loaded (41ce65e).
+The skew check's arrivals, sorted (a scratch copy of the check that prints them)::
+
+    0.1%  446.0    1%  455.2    5%  459.0    50%  473.8    95%  491.0    99%  496.8    99.9%  517.9 ps
+
+The body is 41.6 ps wide between the 1% tails. The late end is 30 registers on seven ungated
+tree leaves, clknet_leaf_266 to 272_clk_regs (516.6 to 538.8 ps), which the leaf padding
+does not touch because it pads early leaves only; the early end is the decoder's data-gate
+copies data_clk_clone_1, 6, 551, 3 and 552 (443.9 to 446.8 ps), 16 registers each. Extracted,
+the insertion came out about 45 ps shorter than the global-route estimate (497.6 ps at the
+earliest), which also moved the body.
+
+The idle figure (34.1%) is higher than the placement-estimate readings of f5 (22.8%), since
+the tree, which runs in idle, is now timed and powered with its routed wires.

@@ -165,6 +165,24 @@ does not give that figure.
      - 0
      - 0 router violations after 5 passes
      - 2,492 gate clones, 5,775 delay stages, 2,865 + 703 hold buffers; 55.41% utilization
+   * - x1
+     - f7's placement, HB4xp67 leaf pads
+     - tree (stopped in repair)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4,460 delay stages (635 HB4xp67), skew 40.1 ps without the 1% tails (f6 25.0); 77 um2 saved
+   * - f7
+     - 026988a RTL, 3267fda flow
+     - GDS (detailed route extracted, ECO swaps)
+     - +5.5 after the ECO (-35.8 before)
+     - 0 (-0.56 before)
+     - +1.5 functional, SS and FF
+     - 0
+     - 0 router violations after 8 iterations
+     - 2,492 gate clones, 5,775 delay stages, 2,864 + 618 hold buffers; 55.40% utilization; skew 94.8 ps extracted
 
 Sign-off runs
 -------------
@@ -197,6 +215,16 @@ Sign-off runs
      - routing, drc
      - both pass their checks; each failed only on its now-empty pending row, which is removed
      - \-
+   * - s05
+     - e2074ae, run f6
+     - all (stopped with the machine in the exceptions check)
+     - no verdict; lvs and rtl passed every item; electrical and shift-mode slack failed
+     - see ``f6_closure.rst``
+   * - s06
+     - 3267fda, run f7
+     - all, with --record (running when this was written)
+     - lock, size, design, structure, bench, coverage, equiv, mutants, rtl, gatesim, grid, drc, lvs, placement, power, crossings passed
+     - see ``f7_closure.rst``
 
 The regression g01 (``make regress`` at commit 5c1ca60) decoded
 the 102 cases of ``model/regress.py`` (both graphs, all 51 lifting sizes, four transport
@@ -217,3 +245,5 @@ Records
 - ``f5_closure.rst``: runs f3 to f5, the sign-off misses of f2 worked through by class.
 - ``f6_closure.rst``: placement timed in functional mode, clock gates without a tree below
   them, the first detailed route since f2 and the ECO stage's threshold swaps.
+- ``f7_closure.rst``: f6 rebuilt with scan_en out of hold repair, experiment x1, the slew
+  that the estimate misses, extracted skew and idle power.

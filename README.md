@@ -22,26 +22,26 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 |---|---|---|---|---|
 | Iteration cycles, BG1 Z = 384, four groups | at most 4,750 | 4,362 (bench workload) | sign-off s02, 0626c4e | met |
 | Bit-exact to the model at every group setting | all runs | 11 of 11 bench runs; regression of 102 cases (408 code blocks, both graphs, all 51 sizes, G = 1 to 4) | s01, e57af96; g01, 5c1ca60 | met on RTL |
-| Mutants | 26 of 30, 14 of 20 | 90% and 95% killed; 4 survivors listed below | s02, 0626c4e | met |
-| Setup at SS, 941 ps, after the tree | WNS at least 0 | +9.3 ps, TNS 0, after repair | f5, 5f9246a | met before routing |
-| Setup at SS after global route | WNS at least 0 | -9.3 ps, TNS -19 ps, after incremental repair (f2: -153.6 ps) | f5, 277bc27 | open by 9 ps |
-| Setup and hold after detailed route, extracted | at least 0 | setup SS -132.7 ps (TNS -12.9 ns), FF +146.2 ps; hold SS +7.9 ps, FF -15.0 ps | f2, 51a046d, ECO stage report | open |
-| Hold at SS and FF after global route | at least 0 | +28.9 ps SS, +10.3 ps FF | f5, 277bc27 | met before detailed routing |
-| Core clock skew at the registers | at most 80 ps | 68.6 ps over 20,536 registers, insertion 655.9 to 724.5 ps, SS, placement estimates, on the global route database (own check); f2 extracted: 132.4 ps | f5, 277bc27; f2 | estimate met, extracted not yet measured |
-| Cells | 116,000 planned (the frozen RTL), at most 1.5 times that in synthesis | 116,569 synthesised (RTL of 026988a, register arrays mapped word by word) | synthesis of f4 and f5, 8aa0ffc | met |
-| Utilization and outline | 53%, 1.2:1 | 53.01% at the floorplan; 56.48% at global route (own check, limit 2 points; f2 final: 55.07%); 335.016 x 279.180 um (1.2000:1) | f5, 277bc27 | utilization open, outline met |
+| Mutants | 26 of 30, 14 of 20 | mutants 2 of 2; three survivors, each argued below | s06 on f7, 3267fda | met |
+| Setup at SS, 941 ps, after the tree | WNS at least 0 | +15.3 ps, TNS 0, after repair | f7, 3267fda | met before routing |
+| Setup at SS after global route | WNS at least 0 | +8.7 ps, TNS 0, after incremental repair (-61.6 ps before it) | f7, 3267fda | met before detailed routing |
+| Setup and hold after detailed route, extracted | at least 0 | flow's extraction, functional mode: setup SS -35.8 ps before the ECO stage, +5.5 ps after its 687 threshold swaps; hold +1.5 ps (FF, a scan input) | f7, 3267fda, ECO stage | met in the flow; sign-off slack not yet read (see below) |
+| Hold at SS and FF after global route | at least 0 | +30.1 ps SS, +12.2 ps FF | f7, 3267fda | met before detailed routing |
+| Core clock skew at the registers | at most 80 ps | 94.8 ps over 20,536 registers, insertion 443.9 to 538.8 ps (41.6 ps without the first and last 1%), SS, extracted (own check); the late end is 30 registers on seven ungated tree leaves (517 to 539 ps) | f7, 3267fda | open |
+| Cells | 116,000 planned (the frozen RTL), at most 1.5 times that in synthesis | 116,569 synthesised (RTL of 026988a, register arrays mapped word by word); 128,971 in the final database | synthesis of f7, 3267fda (synthesis script of 8aa0ffc) | met |
+| Utilization and outline | 53%, 1.2:1 | 53.01% at the floorplan; 55.40% in the final database (own check, limit 2 points: 18,858.5 um2 of cells); 335.016 x 279.180 um (1.2000:1) | f7, 3267fda | utilization open, outline met |
 | Die area, fixed at RTL freeze | 93,500 to 93,560 um2 | 93,529.8 um2 (335.016 x 279.180 um) | f2, 51a046d | met |
-| SLVT share | at most 32% of cells | 6.14% of 135,510 cells at global route (own check) | f5, 277bc27 | met |
-| Idle standard-cell power | at most 15% of full load at four groups | 22.8% (17.503 of 76.691 mW, TT, placement estimates, own check on the global route database); f2 extracted: 17.4% | f5, 277bc27; f2 | open |
-| Routing, DRC, LVS, antenna | clean | f2: routing and drc pass on the GDS rebuilt with the router's patches kept; LVS not yet run on such a GDS; antenna N/A (the kit has no antenna rules); f5's detailed route was stopped in its second pass, with 50,665 markers after the first | s04 on f2 | routing and drc met on f2; lvs open |
-| Slew at every corner, both modes | at most 0.32 ns | f2: 223 pins over at SS (worst 0.378 ns); every scan output now has its own buffer and slew is repaired with a 20% margin after placement, the tree and global route | f2; flow of 9499232 | to be judged by sign-off |
-| Clock pin slew | at most 60 ps | 3 SRAM clock pins over 60 ps at SS, estimated, after every clock gate was cloned into clusters of at most 32 registers and 40 um (f2: 334.7 ps at TT on 1,985 FIFO clock pins) | experiment x, 8aa0ffc | estimate met |
-| Crossings bounded | every crossing path | chain 0's scan input is now timed on cfg_clk, so no scan path crosses in functional mode; shift mode times both clocks together | constraints of c723c31 and e3e48f1 | to be judged by sign-off |
-| Final netlist against the RTL | every register | rtl check passes (6 of 6) on the tree database of the new netlist; equiv, gatesim (22 of 22), structure and crossings pass there too (run on f4's tree database, which f5 starts from) | probe on f4, 8aa0ffc | met before routing |
-| Static IR drop, power grid, power | limits of the specification | ir, grid and power pass | s03 on f2 | met |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from f2's final database | f2, 0e3449c | met |
-| Scan, eight balanced chains | shift through every chain | 8 chains of 2,574 to 2,575 flops shift a pattern through the final netlist, 1 lockup latch (own check) | f2, 51a046d | met |
-| Four-state reset check | no unknown control output | pass (own check) | f2, 51a046d | met |
+| SLVT share | at most 32% of cells | 5.26% of 128,971 cells in the final database (own check) | f7, 3267fda | met |
+| Idle standard-cell power | at most 15% of full load at four groups | 34.1% (23.541 of 69.100 mW, TT, extracted, own check); the clock tree runs in idle | f7, 3267fda | open |
+| Routing, DRC, LVS, antenna | clean | router 0 markers; drc and lvs pass (drc on 191 of 952 windows, 70,952 markers in 17 rules that the check does not judge; lvs traces metal to the cells' pins, the kit has no LVS deck); antenna N/A (the kit has no antenna rules); routing not yet read | s06 on f7, 3267fda | drc and lvs met |
+| Slew at every corner, both modes | at most 0.32 ns | flow's extraction: 464 pins over 0.29 ns at SS and FF after the ECO stage, on nets whose drivers are already the largest SLVT buffers (f6 sign-off: 25 pins over 0.32 ns at SS, 33 at TT, 102 at FF) | f7, 3267fda; f6 | open |
+| Clock pin slew | at most 60 ps | not yet read on a routed database (estimate at f6's tree: 20 pins over 60 ps at SS, worst 69.3 ps) | experiment q3 | open |
+| Crossings bounded | every crossing path | crossings 6 of 6 in sign-off; the early check passes constrained 19 of 19 on f7's placement | s06 on f7; CI on 9f7b99a | crossings met; constrained not yet read on the routed database |
+| Final netlist against the RTL | every register | rtl 6 of 6, equiv 6 of 6 (scan_en low), gatesim 22 of 22 | s06 on f7, 3267fda | met |
+| Static IR drop, power grid, power | limits of the specification | grid 7 of 7 and power 4 of 4 (SRAM power is the specification's assumption, so an estimate); ir not yet read | s06 on f7, 3267fda | grid and power met |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | written by `make views` from f6's final database (check-lef 10 of 10, compare-liberty 124 figures); not yet from f7's | f6, e2074ae | open for f7 |
+| Scan, eight balanced chains | shift through every chain | 8 chains of 2,577 to 2,578 flops shift a pattern through the final netlist, 1 lockup latch (own check) | f6, e2074ae | met |
+| Four-state reset check | no unknown control output | pass (own check) | f6, e2074ae | met |
 
 Mutant survivors of s02. The bench now catches the second, and a run of the bench, mutant and
 coverage checks on commit dbb4e3f caught 28 of 30 and 19 of 20, with 97.9% of lines and 96.1%
@@ -99,9 +99,22 @@ electrical (scan-enable slew, 0.352 ns) and shift-mode hold (the port clock's sh
 open, and utilization was 55.41%. Its build folder was lost, so run f7 (`runs/f7_closure.rst`)
 builds every stage again from the committed files.
 
-CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit 0851d75 in 20 min 45 s:
-the bench and mutant checks of the sign-off, the flow to global placement, the early
-constraint check on the placed database and the floorplan check (13 of 13).
+Run f7 repeated f6 exactly to the tree (the same figures at 8 threads), left scan_en's own
+paths out of hold repair (both modes hold it constant) and repaired slew after each hold
+repair. It routed to 0 markers in 1 h 40 min at 12 threads, and the ECO stage's 687 threshold
+swaps took setup at SS from -35.8 to +5.5 ps on the flow's extraction, with functional hold at
++1.5 ps. Its sign-off (s06, `signoff run signoff/ldpc_engine.toml -j 12 --record`, started at
+10:22 UTC on this machine) passed every check that had ended when this was written: lock,
+size, design, structure, bench, coverage, equiv, mutants, rtl, gatesim, grid, drc, lvs,
+placement, power and crossings. Still open from the flow's own reading and the own checks:
+slew on extracted parasitics (the estimate the repairs use reads 25 to 40% short on long nets,
+mostly in wire resistance), core skew 94.8 ps extracted (seven late ungated leaves),
+utilization 55.40% and idle power 34.1%. `runs/f7_closure.rst` has the figures and causes.
+
+CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit 9f7b99a in 32 min 28 s
+with HOME empty and THREADS=4: the bench, coverage and mutant checks of the sign-off, the flow
+to global placement, the early constraint check on the placed database and the floorplan
+check (13 of 13).
 
 ## Building
 
