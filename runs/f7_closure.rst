@@ -147,3 +147,29 @@ earliest), which also moved the body.
 
 The idle figure (34.1%) is higher than the placement-estimate readings of f5 (22.8%), since
 the tree, which runs in idle, is now timed and powered with its routed wires.
+
+Sign-off s06 on f7
+------------------
+
+``signoff run signoff/ldpc_engine.toml -j 12 --record``, started 10:22 UTC. The lines that had
+come out at 11:46::
+
+    PASS  lock, size, design, structure (1 listed latch), bench 15 of 15, coverage 3 of 3,
+          equiv 6 of 6 (scan_en = 0 only), mutants 2 of 2 (three survivors), rtl 6 of 6,
+          gatesim 22 of 22, grid 7 of 7, drc 3 of 3 (191 of 952 windows; 70,952 markers in 17
+          rules not judged), lvs 7 of 7 (metal traced to the cells' pins; the kit has no LVS
+          deck), placement 4 of 4, power 4 of 4 (SRAM power assumed), crossings 6 of 6,
+          parasitics 3 of 3, corners 11 of 11, macros 11 of 11
+    N/A   frozen, rebuilt, antenna
+    OPEN  electrical 7 of 13: slew/func and slew/shift at SS (26 pins), TT (27) and FF (93),
+          worst u_ldpc_decoder.u_fifo.entry[7].octet[3].u_gate.u_icg_clone_20/SE 0.3482 ns at FF
+    OPEN  slack 33 of 36: hold/shift/SS -0.10173 ns, u_cfg_port.request_wdata[6]/QN to
+          u_table_ram.u_macro/wd_in[38], 12 of 45,218 endpoints; TT -0.1106 ns (24); FF -0.11395 ns (47)
+
+Every functional setup and hold item passed at SS, TT and FF. The shift misses run from the
+port clock's registers (reached 130 ps after the pin) into the table SRAM's write data, whose
+clock pin the core clock reaches at 450 ps; the shift constraints of 41ce65e drop hold only into
+the D inputs of core registers, which cleared f6's 373 misses, and the SRAM is no register. The
+SRAM holds no chain state, so what it takes in while shifting does not reach a scan output;
+either the same exception with that reason or hold buffers on those 39 nets would mend it. Neither
+was made in this run.

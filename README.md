@@ -25,7 +25,7 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | Mutants | 26 of 30, 14 of 20 | mutants 2 of 2; three survivors, each argued below | s06 on f7, 3267fda | met |
 | Setup at SS, 941 ps, after the tree | WNS at least 0 | +15.3 ps, TNS 0, after repair | f7, 3267fda | met before routing |
 | Setup at SS after global route | WNS at least 0 | +8.7 ps, TNS 0, after incremental repair (-61.6 ps before it) | f7, 3267fda | met before detailed routing |
-| Setup and hold after detailed route, extracted | at least 0 | flow's extraction, functional mode: setup SS -35.8 ps before the ECO stage, +5.5 ps after its 687 threshold swaps; hold +1.5 ps (FF, a scan input) | f7, 3267fda, ECO stage | met in the flow; sign-off slack not yet read (see below) |
+| Setup and hold after detailed route, extracted | at least 0 | sign-off, functional mode: setup and hold pass at SS, TT and FF; shift-mode hold misses by 101.7 ps at SS (114.0 ps at FF) on 12 to 47 paths from the register port into the table SRAM's write data; flow's extraction: setup SS -35.8 ps before the ECO stage, +5.5 ps after its 687 threshold swaps | s06 on f7, 3267fda | functional met; shift hold open |
 | Hold at SS and FF after global route | at least 0 | +30.1 ps SS, +12.2 ps FF | f7, 3267fda | met before detailed routing |
 | Core clock skew at the registers | at most 80 ps | 94.8 ps over 20,536 registers, insertion 443.9 to 538.8 ps (41.6 ps without the first and last 1%), SS, extracted (own check); the late end is 30 registers on seven ungated tree leaves (517 to 539 ps) | f7, 3267fda | open |
 | Cells | 116,000 planned (the frozen RTL), at most 1.5 times that in synthesis | 116,569 synthesised (RTL of 026988a, register arrays mapped word by word); 128,971 in the final database | synthesis of f7, 3267fda (synthesis script of 8aa0ffc) | met |
@@ -34,7 +34,7 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | SLVT share | at most 32% of cells | 5.26% of 128,971 cells in the final database (own check) | f7, 3267fda | met |
 | Idle standard-cell power | at most 15% of full load at four groups | 34.1% (23.541 of 69.100 mW, TT, extracted, own check); the clock tree runs in idle | f7, 3267fda | open |
 | Routing, DRC, LVS, antenna | clean | router 0 markers; drc and lvs pass (drc on 191 of 952 windows, 70,952 markers in 17 rules that the check does not judge; lvs traces metal to the cells' pins, the kit has no LVS deck); antenna N/A (the kit has no antenna rules); routing not yet read | s06 on f7, 3267fda | drc and lvs met |
-| Slew at every corner, both modes | at most 0.32 ns | flow's extraction: 464 pins over 0.29 ns at SS and FF after the ECO stage, on nets whose drivers are already the largest SLVT buffers (f6 sign-off: 25 pins over 0.32 ns at SS, 33 at TT, 102 at FF) | f7, 3267fda; f6 | open |
+| Slew at every corner, both modes | at most 0.32 ns | 26 pins over at SS, 27 at TT, 93 at FF, worst 0.348 ns on the scan_en net into the clock gate copies' SE pins (f6: 25, 33, 102) | s06 on f7, 3267fda | open |
 | Clock pin slew | at most 60 ps | not yet read on a routed database (estimate at f6's tree: 20 pins over 60 ps at SS, worst 69.3 ps) | experiment q3 | open |
 | Crossings bounded | every crossing path | crossings 6 of 6 in sign-off; the early check passes constrained 19 of 19 on f7's placement | s06 on f7; CI on 9f7b99a | crossings met; constrained not yet read on the routed database |
 | Final netlist against the RTL | every register | rtl 6 of 6, equiv 6 of 6 (scan_en low), gatesim 22 of 22 | s06 on f7, 3267fda | met |
@@ -106,7 +106,10 @@ swaps took setup at SS from -35.8 to +5.5 ps on the flow's extraction, with func
 +1.5 ps. Its sign-off (s06, `signoff run signoff/ldpc_engine.toml -j 12 --record`, started at
 10:22 UTC on this machine) passed every check that had ended when this was written: lock,
 size, design, structure, bench, coverage, equiv, mutants, rtl, gatesim, grid, drc, lvs,
-placement, power and crossings. Still open from the flow's own reading and the own checks:
+placement, power, crossings, parasitics, corners and macros. Slack passed every functional
+item and missed shift-mode hold on the table SRAM's write data (-101.7 ps at SS), which the
+shift constraints' drop of hold into core D inputs does not cover; electrical failed on slew
+(26 pins at SS, worst 0.342 ns). Still open from the own checks and the flow's readings:
 slew on extracted parasitics (the estimate the repairs use reads 25 to 40% short on long nets,
 mostly in wire resistance), core skew 94.8 ps extracted (seven late ungated leaves),
 utilization 55.40% and idle power 34.1%. `runs/f7_closure.rst` has the figures and causes.
