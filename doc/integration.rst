@@ -108,15 +108,17 @@ Liberty models, as the earliest and latest arrival (``min_clock_tree_path`` and
      - Insertion from the ``clk`` pin (Liberty models)
      - Measured at the registers
    * - SS
-     - to be measured on the signed-off database
-     - 392.9 to 525.4 ps over 20,516 registers, and 433.6 to 498.6 ps at the SRAM clock pins
-       (estimate), with extracted parasitics (run f2)
+     - 368.7 ps earliest, 475.4 ps latest (run f7, not signed off)
+     - 443.9 to 538.8 ps over 20,536 registers (mean 474.5 ps), 448.5 to 496.2 ps at the SRAM
+       clock pins (estimate), with extracted parasitics and the 5% derate (run f7)
    * - FF
-     - to be measured on the signed-off database
+     - 226.3 ps earliest, 314.0 ps latest (run f7, not signed off)
      - not measured
 
 The spread inside the block is specified at 80 ps, because the freeze broadcast has no room
-for more. Run f2 measured 132.4 ps at SS, which is open. The arrivals also moved by more than
+for more. Run f7 measured 94.8 ps at SS (41.6 ps between the 1% tails; the late end is seven
+ungated tree leaves), which is open. The models' figures come from OpenSTA without the
+derate; with it, the earliest and latest arrivals at SS are 350.3 and 499.2 ps. The arrivals also moved by more than
 100 ps between the tree stage (619 to 706 ps, placement estimate) and the extracted final
 database, so the top balances against the final views only.
 
@@ -458,5 +460,15 @@ Two checks hold the views to the database they come from:
   block's derate, and a section missing on either side fails the target.
   ``make compare-liberty-fails`` shows that it rejects a model without one setup arc.
 
-Both checks ran on a floorplan database only. Their figures for the signed-off database are
-still to be measured.
+On run f7's final database (not signed off) ``make check-lef`` passed every item (outline,
+449 pins by name and kind, 447 signal pins by edge, layer and position, both supply nets on M8
+and M9, M1 to M7 blocked), and ``make compare-liberty`` compared 124 figures at SS and FF.
+Setup, hold and clock insertion in the models equal OpenSTA's without derate within 0.1 ps.
+Clock-to-output differs, because a model carries one arc per output, the latest, which the top
+also reads as the earliest: the early arrival in OpenSTA lies up to 156.2 ps below the model at
+SS (hd_valid) and 102.1 ps at FF (pwr_groups), so the top's hold check against these outputs is
+that much optimistic. The late arcs of some outputs read up to 24.8 ps short of OpenSTA at SS
+(hd_last) and 14.0 ps at SS (hd_valid); the cause of that shortfall was not traced, so the top
+should add 25 ps to the models' late output arcs at SS until it is. With the block's 5% derate, setup and hold at the inputs read 5 to 34 ps
+worse than the models. ``make check-lef-fails`` and ``make compare-liberty-fails`` rejected
+their corrupted copies.

@@ -173,3 +173,22 @@ the D inputs of core registers, which cleared f6's 373 misses, and the SRAM is n
 SRAM holds no chain state, so what it takes in while shifting does not reach a scan output;
 either the same exception with that reason or hold buffers on those 39 nets would mend it. Neither
 was made in this run.
+
+f7: hand-off views
+------------------
+
+``make views check-lef check-lef-fails compare-liberty compare-liberty-fails`` (3 threads) on
+f7's final database: every view written; check-lef passed 10 of 10 and its corrupted copy was
+rejected; compare-liberty compared 124 figures in 2 corners (``build/views/liberty_compare.txt``)
+and its model without one setup arc was rejected. Excerpt, in ps, Liberty against OpenSTA without
+derate::
+
+    ss  clk       insertion_early  368.7  368.7   0.0      ff  clk  insertion_early  226.3  226.3
+    ss  clk       insertion_late   475.4  475.4   0.0      ff  clk  insertion_late   314.0  314.0
+    ss  hd_valid  output_early     715.8  559.5  156.2     (the model has only the late arc)
+    ss  hd_last   output_late      554.8  579.5  -24.8     (not traced)
+    ss  cfg_addr  setup             66.1   66.1   0.0
+
+Setup, hold and insertion agree within 0.1 ps; the early output differences come from the
+model's single late arc per output; the late shortfall on hd_last and hd_valid (up to 24.8 ps)
+was not traced.
