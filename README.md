@@ -39,9 +39,9 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | Crossings bounded | every crossing path | crossings 6 of 6 in sign-off; the early check passes constrained 19 of 19 on f7's placement | s06 on f7; CI on 9f7b99a | crossings met; constrained not yet read on the routed database |
 | Final netlist against the RTL | every register | rtl 6 of 6, equiv 6 of 6 (scan_en low), gatesim 22 of 22 | s06 on f7, 3267fda | met |
 | Static IR drop, power grid, power | limits of the specification | grid 7 of 7 and power 4 of 4 (SRAM power is the specification's assumption, so an estimate); ir not yet read | s06 on f7, 3267fda | grid and power met |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | written by `make views` from f6's final database (check-lef 10 of 10, compare-liberty 124 figures); not yet from f7's | f6, e2074ae | open for f7 |
-| Scan, eight balanced chains | shift through every chain | 8 chains of 2,577 to 2,578 flops shift a pattern through the final netlist, 1 lockup latch (own check) | f6, e2074ae | met |
-| Four-state reset check | no unknown control output | pass (own check) | f6, e2074ae | met |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from f7's final database (not signed off); check-lef 10 of 10; compare-liberty 124 figures: setup, hold and insertion within 0.1 ps, early outputs up to 156.2 ps below the models' single late arc, late outputs up to 24.8 ps short (hd_last, not traced) | f7, 3267fda | built; differences recorded in doc/integration.rst |
+| Scan, eight balanced chains | shift through every chain | 8 chains of 2,577 to 2,578 flops shift a pattern through the final netlist, 1 lockup latch (own check) | f7, 3267fda | met |
+| Four-state reset check | no unknown control output | pass (own check) | f7, 3267fda | met |
 
 Mutant survivors of s02. The bench now catches the second, and a run of the bench, mutant and
 coverage checks on commit dbb4e3f caught 28 of 30 and 19 of 20, with 97.9% of lines and 96.1%
