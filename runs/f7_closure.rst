@@ -192,3 +192,12 @@ derate::
 Setup, hold and insertion agree within 0.1 ps; the early output differences come from the
 model's single late arc per output; the late shortfall on hd_last and hd_valid (up to 24.8 ps)
 was not traced.
+
+Later lines of s06::
+
+    FAIL  constrained  19 of 20: only pending/*, "nothing fails under the pending row ldpc_engine:constrained: remove the row"
+    FAIL  clocks       16 of 17: only pending/*, the same for ldpc_engine:clocks
+    PASS  sdc          21 of 21
+
+Both rows are removed. The check items of clocks include the clock-pin slew at TT, which f2
+failed at 334.7 ps.

@@ -35,8 +35,8 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | Idle standard-cell power | at most 15% of full load at four groups | 34.1% (23.541 of 69.100 mW, TT, extracted, own check); the clock tree runs in idle | f7, 3267fda | open |
 | Routing, DRC, LVS, antenna | clean | router 0 markers; drc and lvs pass (drc on 191 of 952 windows, 70,952 markers in 17 rules that the check does not judge; lvs traces metal to the cells' pins, the kit has no LVS deck); antenna N/A (the kit has no antenna rules); routing not yet read | s06 on f7, 3267fda | drc and lvs met |
 | Slew at every corner, both modes | at most 0.32 ns | 26 pins over at SS, 27 at TT, 93 at FF, worst 0.348 ns on the scan_en net into the clock gate copies' SE pins (f6: 25, 33, 102) | s06 on f7, 3267fda | open |
-| Clock pin slew | at most 60 ps | not yet read on a routed database (estimate at f6's tree: 20 pins over 60 ps at SS, worst 69.3 ps) | experiment q3 | open |
-| Crossings bounded | every crossing path | crossings 6 of 6 in sign-off; the early check passes constrained 19 of 19 on f7's placement | s06 on f7; CI on 9f7b99a | crossings met; constrained not yet read on the routed database |
+| Clock pin slew | at most 60 ps | clocks passes every item (built tree, clock-pin slew, port registers' arrivals); the check failed only on its stale pending row, now removed | s06 on f7, 3267fda | met |
+| Crossings bounded | every crossing path | crossings 6 of 6; constrained passes every item (it failed only on its stale pending row, now removed); sdc 21 of 21 | s06 on f7, 3267fda | met |
 | Final netlist against the RTL | every register | rtl 6 of 6, equiv 6 of 6 (scan_en low), gatesim 22 of 22 | s06 on f7, 3267fda | met |
 | Static IR drop, power grid, power | limits of the specification | grid 7 of 7 and power 4 of 4 (SRAM power is the specification's assumption, so an estimate); ir not yet read | s06 on f7, 3267fda | grid and power met |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from f7's final database (not signed off); check-lef 10 of 10; compare-liberty 124 figures: setup, hold and insertion within 0.1 ps, early outputs up to 156.2 ps below the models' single late arc, late outputs up to 24.8 ps short (hd_last, not traced) | f7, 3267fda | built; differences recorded in doc/integration.rst |
@@ -109,7 +109,8 @@ size, design, structure, bench, coverage, equiv, mutants, rtl, gatesim, grid, dr
 placement, power, crossings, parasitics, corners and macros. Slack passed every functional
 item and missed shift-mode hold on the table SRAM's write data (-101.7 ps at SS), which the
 shift constraints' drop of hold into core D inputs does not cover; electrical failed on slew
-(26 pins at SS, worst 0.342 ns). Still open from the own checks and the flow's readings:
+(26 pins at SS, worst 0.342 ns). Clocks and constrained passed every item and failed only on
+their pending rows, which are removed; sdc passed 21 of 21. Still open from the own checks and the flow's readings:
 slew on extracted parasitics (the estimate the repairs use reads 25 to 40% short on long nets,
 mostly in wire resistance), core skew 94.8 ps extracted (seven late ungated leaves),
 utilization 55.40% and idle power 34.1%. `runs/f7_closure.rst` has the figures and causes.
