@@ -201,3 +201,4 @@ Later lines of s06::
 
 Both rows are removed. The check items of clocks include the clock-pin slew at TT, which f2
 failed at 334.7 ps.
+    PASS  ir           2 of 2 (SRAM power assumed, so an estimate)

@@ -38,7 +38,7 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | Clock pin slew | at most 60 ps | clocks passes every item (built tree, clock-pin slew, port registers' arrivals); the check failed only on its stale pending row, now removed | s06 on f7, 3267fda | met |
 | Crossings bounded | every crossing path | crossings 6 of 6; constrained passes every item (it failed only on its stale pending row, now removed); sdc 21 of 21 | s06 on f7, 3267fda | met |
 | Final netlist against the RTL | every register | rtl 6 of 6, equiv 6 of 6 (scan_en low), gatesim 22 of 22 | s06 on f7, 3267fda | met |
-| Static IR drop, power grid, power | limits of the specification | grid 7 of 7 and power 4 of 4 (SRAM power is the specification's assumption, so an estimate); ir not yet read | s06 on f7, 3267fda | grid and power met |
+| Static IR drop, power grid, power | limits of the specification | ir 2 of 2, grid 7 of 7 and power 4 of 4 (SRAM power is the specification's assumption, so power and drop are estimates) | s06 on f7, 3267fda | met |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from f7's final database (not signed off); check-lef 10 of 10; compare-liberty 124 figures: setup, hold and insertion within 0.1 ps, early outputs up to 156.2 ps below the models' single late arc, late outputs up to 24.8 ps short (hd_last, not traced) | f7, 3267fda | built; differences recorded in doc/integration.rst |
 | Scan, eight balanced chains | shift through every chain | 8 chains of 2,577 to 2,578 flops shift a pattern through the final netlist, 1 lockup latch (own check) | f7, 3267fda | met |
 | Four-state reset check | no unknown control output | pass (own check) | f7, 3267fda | met |
