@@ -33,7 +33,7 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | Die area, fixed at RTL freeze | 93,500 to 93,560 um2 | 93,529.8 um2 (335.016 x 279.180 um) | f2, 51a046d | met |
 | SLVT share | at most 32% of cells | 5.26% of 128,971 cells in the final database (own check) | f7, 3267fda | met |
 | Idle standard-cell power | at most 15% of full load at four groups | 34.1% (23.541 of 69.100 mW, TT, extracted, own check); the clock tree runs in idle | f7, 3267fda | open |
-| Routing, DRC, LVS, antenna | clean | router 0 markers; drc and lvs pass (drc on 191 of 952 windows, 70,952 markers in 17 rules that the check does not judge; lvs traces metal to the cells' pins, the kit has no LVS deck); antenna N/A (the kit has no antenna rules); routing not yet read | s06 on f7, 3267fda | drc and lvs met |
+| Routing, DRC, LVS, antenna | clean | routing 5 of 5 (router 0 markers); drc 3 of 3 on 191 of 952 windows (70,952 markers in 17 rules that the check does not judge); lvs 7 of 7 (metal traced to the cells' pins, the kit has no LVS deck); antenna N/A (the kit has no antenna rules) | s06 on f7, 3267fda | met |
 | Slew at every corner, both modes | at most 0.32 ns | 26 pins over at SS, 27 at TT, 93 at FF, worst 0.348 ns on the scan_en net into the clock gate copies' SE pins (f6: 25, 33, 102) | s06 on f7, 3267fda | open |
 | Clock pin slew | at most 60 ps | clocks passes every item (built tree, clock-pin slew, port registers' arrivals); the check failed only on its stale pending row, now removed | s06 on f7, 3267fda | met |
 | Crossings bounded | every crossing path | crossings 6 of 6; constrained passes every item (it failed only on its stale pending row, now removed); sdc 21 of 21 | s06 on f7, 3267fda | met |
@@ -106,7 +106,11 @@ swaps took setup at SS from -35.8 to +5.5 ps on the flow's extraction, with func
 +1.5 ps. Its sign-off (s06, `signoff run signoff/ldpc_engine.toml -j 12 --record`, started at
 10:22 UTC on this machine) passed every check that had ended when this was written: lock,
 size, design, structure, bench, coverage, equiv, mutants, rtl, gatesim, grid, drc, lvs,
-placement, power, crossings, parasitics, corners and macros. Slack passed every functional
+placement, power, crossings, parasitics, corners, macros, sdc, exceptions, ir, routing and
+goals, and ended SIGNOFF FAIL: clocks and constrained failed only on their pending rows (every
+check item passed; the rows are now removed), and slack and electrical stayed open as below.
+With the rows removed, the same results give SIGNOFF OPEN, not PASS. `runs/signoff.csv` was
+written by this run's `--record`. Slack passed every functional
 item and missed shift-mode hold on the table SRAM's write data (-101.7 ps at SS), which the
 shift constraints' drop of hold into core D inputs does not cover; electrical failed on slew
 (26 pins at SS, worst 0.342 ns). Clocks and constrained passed every item and failed only on
