@@ -12,6 +12,13 @@ or the reason for none, and the test or run that covers it.
 - Rows NF-1 to NF-6 are faults in the specification's own fixes. NF-2, NF-3, NF-4 and NF-6
   are fixed in the interface description. NF-1 is measured and accepted, and NF-5 is left to
   the HARQ buffer's obligations, as the rows say.
+- Row EG-1 comes from the review of the engine clock gate, which stops the clock of the
+  calculation, preparation, decode core and SRAMs while the engine is idle. The review read
+  the requirements, the specification and the change, and ran the bench with the changed and
+  the previous top side by side on the same inputs (all 11 runs, 1,394,266 cycles, no port,
+  register answer or gated-unit output differing, no edge on the gated clock while idle; the
+  comparison harness is not kept in the project). It found no functional fault, and the gate
+  moves neither the write-choice window, the freeze nor the hazard schedule.
 
 Bench runs are named as in the testbench (workload, groups, small, slack, descriptors,
 core_reset, realign, registers). The cycle model is the one in the reference model,
@@ -257,3 +264,11 @@ and ``make regress`` decodes all 51 lifting sizes of both graphs.
      - I_max = 0 is read as 1 before I_min is limited (interface description, Slack
        calculation). The fix holds.
      - registers (ITER = 0)
+   * - EG-1
+     - The specification said the gated branch runs from the edge that takes a descriptor. At
+       that edge the sequence is still IDLE and the core is out of reset, so the gate is
+       closed. The first edge through is the next one, which samples the calculation and
+       preparation starts.
+     - minor
+     - The specification now gives the edges exactly. The RTL was right.
+     - bench (all runs) and ``make regress`` on the gated RTL

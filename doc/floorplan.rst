@@ -266,10 +266,12 @@ Clock
 -----
 
 ``clk`` enters at the middle of the north edge, above the position state and the Q FIFO, which
-hold most of the registers. One tree is built from it. The lane-group clock gates are placed
-by the placer near the registers they gate. The SRAM clock pins are taken off the net while
-the tree is built and then connected to the nearest register leaf, so that the SRAMs are
-clocked with the registers around them instead of on an early macro tree of their own. The
+hold most of the registers. The engine gate and a BUFx12 for the free branch are placed at the
+pin, and a tree is built below each. The two trees are balanced at the root: the earlier one
+gets BUFx2 stages ahead of its trunk until the mean arrivals of their registers agree within
+one stage. The clock gates and the SRAM clock pins go on the tree
+builder's separate tree for sinks with an insertion delay, whose branches the builder pads to
+the register tree. The
 skew target is 80 ps.
 
 Left to itself the tree builder put the 118 clock gates on an early branch and their registers

@@ -271,8 +271,23 @@ module ldpc_engine (
     .table_to_decoder  (table_to_decoder)
   );
 
+  // ENGINE CLOCK
+  // Everything that works only on a transport block runs on a clock that stops while the
+  // engine is idle, so that its branch of the tree is quiet between slots. The register port,
+  // descriptor intake, sequence, gating sequencer, stream ports and shift-table SRAM stay on
+  // clk. The engine leaves IDLE at the edge that takes a descriptor, and every start that
+  // reaches a gated unit follows that edge.
+  wire engine_clk;
+
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (reset | busy),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
   slack_calculator u_slack_calculator (
-    .clk          (clk),
+    .clk          (engine_clk),
     .reset        (reset),
     .scan_en      (scan_en),
     .start        (calc_start),
@@ -305,7 +320,7 @@ module ldpc_engine (
   wire [38:0] prep_table_wdata;
 
   table_prep u_table_prep (
-    .clk         (clk),
+    .clk         (engine_clk),
     .reset       (reset),
     .scan_en     (scan_en),
     .start       (prep_start),
@@ -403,7 +418,7 @@ module ldpc_engine (
   wire [194:0]  state_rdata;
 
   ldpc_decoder u_ldpc_decoder (
-    .clk           (clk),
+    .clk           (engine_clk),
     .reset         (reset),
     .scan_en       (scan_en),
     .start         (decode_start),
@@ -449,7 +464,7 @@ module ldpc_engine (
       wire [255:0] bank_wdata = app_to_decoder ? decoder_app_wdata[256*b +: 256] : load_wdata;
 
       app_ram u_app_ram (
-        .clk     (clk),
+        .clk     (engine_clk),
         .scan_en (scan_en),
         .ce      (bank_ce),
         .we      (bank_we),
@@ -487,7 +502,7 @@ module ldpc_engine (
   generate
     for (b = 0; b < 5; b = b + 1) begin : state_column
       state_ram u_state_ram (
-        .clk     (clk),
+        .clk     (engine_clk),
         .scan_en (scan_en),
         .ce      (state_ce),
         .we      (state_we),
