@@ -52,9 +52,16 @@ proc split_by_location {iterms} {
     [split_by_location [lrange $sorted $half end]]]
 }
 
+# The engine gate stops the branch of every unit that works only on a transport block, so it
+# stays one cell at the root and gets a tree of its own below it.
+set engine_gate [$block findInst u_engine_gate.u_icg]
+if {$engine_gate eq "NULL"} {
+  error "CTS: engine gate u_engine_gate.u_icg not found"
+}
+
 set clones 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate eq $engine_gate} {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -107,8 +114,73 @@ global_connect
 estimate_parasitics -placement
 repair_design
 
+# ROOT
+# The pin feeds two trunks: the engine gate, and a buffer for the units that run while idle
+# (register port, descriptor intake, sequence, stream ports, shift table). The tree builder
+# moves each trunk's driver to the root of its tree, near the middle of its sinks.
+set clock_net [$block findNet clk]
+set engine_net [[$engine_gate findITerm GCLK] getNet]
+# Synthesis named the gated net after one of its loads, with escaped brackets that -clk_nets
+# does not take.
+if {[$block findNet engine_clk] ne "NULL"} {
+  error "CTS: a net engine_clk exists already"
+}
+$engine_net rename engine_clk
+set free_net [odb::dbNet_create $block clk_free]
+$free_net setSigType CLOCK
+set free_root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clock_free_root]
+foreach iterm [sinks_of $clock_net] {
+  if {[$iterm getInst] ne $engine_gate} {
+    $iterm disconnect
+    $iterm connect $free_net
+  }
+}
+[$free_root findITerm A] connect $clock_net
+[$free_root findITerm Y] connect $free_net
+$free_root setLocation {*}[$engine_gate getLocation]
+$free_root setPlacementStatus PLACED
+puts "CTS root: [llength [sinks_of $engine_net]] sinks behind the engine gate, [llength [sinks_of $free_net]] on the free trunk"
+
+# The gate's enable is launched at the end of the tree and must reach the gate, ahead of the
+# tree, in the same cycle: 711 ps from the reset synchronizer and the sequence 100 um away
+# missed by 459 ps at the tree (f8). Its own register, with any buffer or inverter between,
+# goes to the middle of the gate's sinks, where the builder will put the gate.
+set xs {}
+set ys {}
+foreach iterm [sinks_of $engine_net] {
+  lassign [$iterm getAvgXY] found x y
+  lappend xs $x
+  lappend ys $y
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set middle_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+set middle_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+set enable_net [[$engine_gate findITerm ENA] getNet]
+set moved {}
+while 1 {
+  set driver [$enable_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "CTS: the engine gate's enable has no driver"
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  $inst setLocation $middle_x $middle_y
+  $inst setPlacementStatus PLACED
+  lappend moved "[$inst getName] ($master)"
+  if {[string match SDF* $master]} {
+    break
+  }
+  if {!([string match BUF* $master] || [string match INV* $master])} {
+    error "CTS: the engine gate's enable comes through [$inst getName] ($master), not from its register"
+  }
+  set enable_net [[$inst findITerm A] getNet]
+}
+puts "CTS engine gate enable: [join $moved {, }] moved to the middle of the gate's sinks"
+global_connect
+
 # TREE
-# LVT buffers throughout, BUFx12 at the root. The tree is built on the two clock roots only
+# LVT buffers throughout, BUFx12 at the root. The tree is built on the three trunks only
 # (-clk_nets), so that the gates' own nets get no tree. The gates and the SRAM clock pins go
 # on the builder's separate tree for sinks with insertion delay, and the latency balancer pads
 # each of its branches to the register tree. Its leaf clusters are held to 8 sinks within
@@ -116,7 +188,7 @@ repair_design
 # 90 um south of them at a slew of 348 ps (run q).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -clk_nets {clk cfg_clk} \
+  -sink_clustering_enable -clk_nets {clk_free engine_clk cfg_clk} \
   -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
   -repair_clock_nets
 
@@ -186,6 +258,59 @@ proc leaf_only {net} {
     }
   }
   return 1
+}
+
+# TRUNK BALANCING
+# The two trunks are built apart, so the earlier one gets BUFx2 stages at the root until the
+# mean arrivals of the registers behind each are within one stage. Two rounds.
+proc trunk_of {net} {
+  global trunk_cache
+  if {[info exists trunk_cache($net)]} {
+    return $trunk_cache($net)
+  }
+  set result none
+  if {$net eq $::engine_net} {
+    set result engine
+  } elseif {$net eq $::free_net} {
+    set result free
+  } elseif {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set result [trunk_of [$input getNet]]
+    }
+  }
+  set trunk_cache($net) $result
+  return $result
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  array unset trunk_cache
+  set trunk_sum(engine) 0.0
+  set trunk_sum(free) 0.0
+  set trunk_count(engine) 0
+  set trunk_count(free) 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set trunk [trunk_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$trunk eq "none"} {
+      error "CTS: [get_full_name $pin] is on neither trunk"
+    }
+    set trunk_sum($trunk) [expr {$trunk_sum($trunk) + [get_property $pin arrival_max_rise]}]
+    incr trunk_count($trunk)
+  }
+  set engine_mean [expr {$trunk_sum(engine) / $trunk_count(engine)}]
+  set free_mean [expr {$trunk_sum(free) / $trunk_count(free)}]
+  puts [format "CTS trunks: %d registers behind the engine gate at %.1f ps, %d on the free trunk at %.1f ps" \
+    $trunk_count(engine) $engine_mean $trunk_count(free) $free_mean]
+  set stages [expr {int(abs($engine_mean - $free_mean) / $delay_step)}]
+  if {$stages < 1} {
+    break
+  }
+  set input [expr {$engine_mean > $free_mean ? [$free_root findITerm A] : [$engine_gate findITerm CLK]}]
+  set upstream [$input getNet]
+  $input disconnect
+  $input connect [delay_stages $upstream $stages {*}[[$input getInst] getLocation]]
 }
 
 for {set round 0} {$round < 3} {incr round} {

@@ -19,7 +19,10 @@ report_slacks "after global route"
 global_route -start_incremental
 set lockup_latches [get_cells -quiet scan_lockup_*]
 set_dont_touch $lockup_latches
-repair_design -slew_margin 20 -cap_margin 10
+# The extraction read the slew of f7's worst nets 1.36 times this estimate (long nets of 30 to
+# 96 sinks, mostly in wire resistance), so the margin leaves the 0.32 ns limit that much room.
+set slew_margin 30
+repair_design -slew_margin $slew_margin -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -max_passes 5
 unset_case_analysis [get_ports scan_en]
@@ -49,11 +52,16 @@ set_false_path -from [get_ports scan_en]
 # Hold at FF lost 20 ps from here to the extracted database in f2, which the ECO stage mends.
 repair_timing -hold -hold_margin 15 -setup_margin 5
 unset_dont_touch $port_nets
+# The functional constraints drop the scan input ports, which shift mode times against the
+# core clock's mean arrival: s07 on f7 read the hop from scan_in[2] to its chain's first flop
+# 20 ps short of hold at SS. Those hops are timed here too, with the same input delay.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
 puts "REPAIR [repair_scan_hold 15 -global_routing] delay cells on scan inputs"
+set_false_path -from [get_ports {scan_in[*]}]
 set_dont_use $dont_use_cells
 # Hold buffers load nets that the slew repair above had already judged: slew is repaired again.
 set_dont_touch $lockup_latches
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 unset_dont_touch $lockup_latches
 detailed_placement
 check_placement -verbose
