@@ -12,13 +12,17 @@ or the reason for none, and the test or run that covers it.
 - Rows NF-1 to NF-6 are faults in the specification's own fixes. NF-2, NF-3, NF-4 and NF-6
   are fixed in the interface description. NF-1 is measured and accepted, and NF-5 is left to
   the HARQ buffer's obligations, as the rows say.
-- Row EG-1 comes from the review of the engine clock gate, which stops the clock of the
-  calculation, preparation, decode core and SRAMs while the engine is idle. The review read
-  the requirements, the specification and the change, and ran the bench with the changed and
-  the previous top side by side on the same inputs (all 11 runs, 1,394,266 cycles, no port,
-  register answer or gated-unit output differing, no edge on the gated clock while idle; the
-  comparison harness is not kept in the project). It found no functional fault, and the gate
-  moves neither the write-choice window, the freeze nor the hazard schedule.
+- Rows EG-1 to EG-3 come from two reviews of the engine clock gate, which stops the clock of
+  the calculation, preparation, decode core and SRAMs while the engine is idle. Each review
+  read the requirements, the specification and the change, and ran the bench with the changed
+  and the ungated top side by side on the same inputs (all 11 runs, 1,394,266 cycles, no port,
+  register answer or unload sign differing). The first covered a combinational enable, which
+  passed no edge while idle. The second covered the registered enable that replaced it
+  because of the gate's setup time, under which 2 to 29 extra idle edges a run pass (after
+  each reset and each return to IDLE), and added power-up runs from random states and with
+  two-edge resets. The comparison harnesses are not kept in the project. Neither review found
+  a functional fault, and the gate moves neither the write-choice window, the freeze nor the
+  hazard schedule.
 
 Bench runs are named as in the testbench (workload, groups, small, slack, descriptors,
 core_reset, realign, registers). The cycle model is the one in the reference model,
@@ -272,3 +276,23 @@ and ``make regress`` decodes all 51 lifting sizes of both graphs.
      - minor
      - The specification now gives the edges exactly. The RTL was right.
      - bench (all runs) and ``make regress`` on the gated RTL
+   * - EG-2
+     - A core reset that starts while the engine is idle. The registered enable is loaded from
+       the reset, so the reset's first edge is blocked and the gated units reset at its
+       second. A pulse that the synchronizer sees on one edge only, shorter than the
+       two-edge minimum, reaches no gated unit: after such a pulse at power-up the slack
+       calculation stayed busy in a random state. The combinational enable passed that edge.
+     - minor
+     - None in the RTL, since a legal reset gives the gated units at least one edge. Taking
+       the synchronizer's first stage into the enable would use a first stage outside the
+       synchronizer. The specification gives the edges.
+     - core_reset and descriptors; power-up runs with a two-edge reset in the second review
+   * - EG-3
+     - Power-up from random register states with a two-edge core reset and the register-port
+       reset asserted at the same time. The core leaves reset before the port's
+       reset takes effect, the port's request level powers up high, and the core carries out
+       a random write (START_BG2 and TABLE_HI in two of 12 seeds, with and without the gate).
+     - serious
+     - The integration notes now require the core reset to stay low until the register-port
+       reset has been low for two ``cfg_clk`` edges. The RTL is unchanged.
+     - Not covered by a bench run: the bench's power-on reset holds both resets for 12 edges.

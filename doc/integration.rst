@@ -272,6 +272,9 @@ transfer while the logic behind it is in reset.
 At power-up we expect this order:
 
 1. Both clocks run, and both resets are held low for at least two edges of each clock.
+   ``rst_n`` must stay low until ``cfg_rst_n`` has been low for two ``cfg_clk`` edges,
+   because the register port's request level powers up unknown and a core that leaves reset
+   first can carry it out as a write.
 2. The resets are released, in either order. A register access raised while the core is in
    reset is not acknowledged until the core leaves reset, and is then carried out on the
    reset values.

@@ -192,13 +192,14 @@ high, so they are sampled without synchronizers.
 
 - ``clk`` feeds two branches. The engine gate (``u_engine_gate``) at the root stops the clock
   of every unit that works only on a transport block: the slack calculation, the table
-  preparation, the decode core, the APP banks and the state SRAMs. Its enable is the core
-  reset or a sequence state other than IDLE, so the branch gets every edge from the one after the edge that
-  takes a descriptor up to the one that returns the sequence to IDLE, and every edge while the
-  core is in reset. The register
-  port, descriptor intake, sequence, gating sequencer, both stream ports and the shift-table
-  SRAM stay on the free branch, so that register access, descriptors and the table load work
-  while idle. The four lane-group gates, the Q FIFO entry gates and the
+  preparation, the decode core, the APP banks and the state SRAMs. Its enable is a register
+  (``engine_on``) loaded with the core reset, a sequence state other than IDLE or a take, so
+  the branch gets every edge from the one after the edge that takes a descriptor up to one
+  edge after the sequence returns to IDLE. A core reset that starts while the engine is idle
+  reaches the branch from its second edge on, and one more edge passes after it ends. The
+  register port, descriptor intake, sequence, gating sequencer, both stream ports and the
+  shift-table SRAM stay on the free branch, so that register access, descriptors and the
+  table load work while idle. The four lane-group gates, the Q FIFO entry gates and the
   position-state gate are ICG cells placed near their loads. The SRAM clock pins hang on the
   register tree, not on a tree of their own, so that a macro's read data arrives with the same
   insertion delay as the registers that capture it. The skew target at the registers is 80 ps,

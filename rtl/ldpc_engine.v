@@ -277,11 +277,21 @@ module ldpc_engine (
   // descriptor intake, sequence, gating sequencer, stream ports and shift-table SRAM stay on
   // clk. The engine leaves IDLE at the edge that takes a descriptor, and every start that
   // reaches a gated unit follows that edge.
+  // The gate sits ahead of the tree, so its enable comes straight from a register of its own,
+  // placed beside it. The register looks one cycle ahead: a take, a busy sequence or the core
+  // reset lets the next edge through. A reset that starts while idle reaches the gated units
+  // from its second edge on, and rst_n must be low for at least two edges, so they see one.
+  // One more edge passes after a reset ends and after the sequence returns to IDLE.
+  reg  engine_on;
   wire engine_clk;
+
+  always @(posedge clk) begin
+    engine_on <= reset | busy | take;
+  end
 
   clock_gate u_engine_gate (
     .clk         (clk),
-    .enable      (reset | busy),
+    .enable      (engine_on),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
