@@ -78,3 +78,11 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # port clock is dropped. The scan inputs keep theirs, and so does every path within a clock.
 set_false_path -hold -from [get_clocks cfg_clk] \
   -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+# The same holds for the SRAMs' inputs. They hold no chain state, and a write during shift only
+# changes contents that the test never reads back. The register port's write words reach the
+# table SRAM's data pins about 320 ps ahead of its clock (s06 on f7, down to -114 ps at FF).
+set_false_path -hold -from [get_clocks cfg_clk] \
+  -to [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*" *] -filter "direction == input"]
+# Every clock gate is held open by its test enable in shift, so its ENA input decides nothing.
+set_false_path -hold -from [get_clocks cfg_clk] \
+  -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
