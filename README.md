@@ -21,14 +21,14 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Iteration cycles, BG1 Z = 384, four groups | at most 4,750 | 4,362 (bench workload) | sign-off s02, 0626c4e | met |
-| Bit-exact to the model at every group setting | all runs | 11 of 11 bench runs; regression of 102 cases (408 code blocks, both graphs, all 51 sizes, G = 1 to 4) | s01, e57af96; g01, 5c1ca60 | met on RTL |
-| Mutants | 26 of 30, 14 of 20 | mutants 2 of 2; three survivors, each argued below | s06 on f7, 3267fda | met |
-| Setup at SS, 941 ps, after the tree | WNS at least 0 | +15.3 ps, TNS 0, after repair | f7, 3267fda | met before routing |
-| Setup at SS after global route | WNS at least 0 | +8.7 ps, TNS 0, after incremental repair (-61.6 ps before it) | f7, 3267fda | met before detailed routing |
+| Bit-exact to the model at every group setting | all runs | 11 of 11 bench runs; regression of 102 cases (408 code blocks, both graphs, all 51 sizes, G = 1 to 4), also on the RTL with the engine clock gate; bench 15 of 15 in sign-off | s01, e57af96; g01, 5c1ca60; s10, ca993f0 | met on RTL |
+| Mutants | 26 of 30, 14 of 20 | mutants 2 of 2; three survivors, each argued below | s10 on the RTL of ca993f0 | met |
+| Setup at SS, 941 ps, after the tree | WNS at least 0 | +13.3 ps, TNS 0, after repair (hold +12.8 ps SS, +9.3 ps FF) | f8, ca993f0 | met before routing |
+| Setup at SS after global route | WNS at least 0 | +6.7 ps, TNS 0, after incremental repair (-65.2 ps before it); no overflow | f8, ca993f0 | met before detailed routing |
 | Setup and hold after detailed route, extracted | at least 0 | sign-off, functional mode: setup and hold pass at SS, TT and FF; shift-mode hold misses by 101.7 ps at SS (114.0 ps at FF) on 12 to 47 paths from the register port into the table SRAM's write data; flow's extraction: setup SS -35.8 ps before the ECO stage, +5.5 ps after its 687 threshold swaps | s06 on f7, 3267fda | functional met; shift hold open |
-| Hold at SS and FF after global route | at least 0 | +30.1 ps SS, +12.2 ps FF | f7, 3267fda | met before detailed routing |
+| Hold at SS and FF after global route | at least 0 | +16.9 ps SS, +12.7 ps FF | f8, ca993f0 | met before detailed routing |
 | Core clock skew at the registers | at most 80 ps | 94.8 ps over 20,536 registers, insertion 443.9 to 538.8 ps (41.6 ps without the first and last 1%), SS, extracted (own check); the late end is 30 registers on seven ungated tree leaves (517 to 539 ps) | f7, 3267fda | open |
-| Cells | 116,000 planned (the frozen RTL), at most 1.5 times that in synthesis | 116,569 synthesised (RTL of 026988a, register arrays mapped word by word); 128,971 in the final database | synthesis of f7, 3267fda (synthesis script of 8aa0ffc) | met |
+| Cells | 116,000 planned (the frozen RTL), at most 1.5 times that in synthesis | 116,284 synthesised (RTL of ca993f0, register arrays mapped word by word; 116,569 for 026988a in f7); 128,971 in f7's final database | synthesis of f8, ca993f0 | met |
 | Utilization and outline | 53%, 1.2:1 | 53.01% at the floorplan; 55.40% in the final database (own check, limit 2 points: 18,858.5 um2 of cells); 335.016 x 279.180 um (1.2000:1) | f7, 3267fda | utilization open, outline met |
 | Die area, fixed at RTL freeze | 93,500 to 93,560 um2 | 93,529.8 um2 (335.016 x 279.180 um) | f2, 51a046d | met |
 | SLVT share | at most 32% of cells | 5.26% of 128,971 cells in the final database (own check) | f7, 3267fda | met |
@@ -66,9 +66,12 @@ of branches. The other three change nothing that the ports show:
   loaded in the cycle before the start and held while busy, and `field` is first used two
   cycles after the start, with the first table word, so it is right whenever it is used.
 
-RTL freeze: the RTL was frozen at commit 51a046d and is now frozen at commit 026988a, which
-gives each group of four state stream writers its own copy of the carry count, because that
-register's fan-out was run f2's worst setup path. The copies add 38.6 um2 of cells
+RTL freeze: the RTL was frozen at commit 51a046d and is now frozen at commit ca993f0. That
+commit and 99ac7c7 add the engine clock gate, which stops the clock of the calculation,
+preparation, decode core and SRAMs while the engine is idle, because idle power was 34.1% of
+full load with the whole tree running (`runs/f8_closure.rst`, design review EG-1 to EG-3).
+Before them, 026988a gave each group of four state stream writers its own copy of the carry
+count, because that register's fan-out was run f2's worst setup path. The copies add 38.6 um2 of cells
 (`runs/r09_setup_rtl.rst`), so the outline below stays. Measured at synthesis (run f2):
 15,146.4 um2 of standard cells (116,175 cells), 16,649.8 um2 with the scan flops; the ten
 SRAMs take 31,493.9 um2. At 53% utilization and a 1.2:1 rectangle this gives a core of
