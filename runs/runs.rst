@@ -183,6 +183,33 @@ does not give that figure.
      - 0
      - 0 router violations after 8 iterations
      - 2,492 gate clones, 5,775 delay stages, 2,864 + 618 hold buffers; 55.40% utilization; skew 94.8 ps extracted
+   * - f8v1
+     - 99ac7c7 RTL (combinational engine-gate enable)
+     - tree (stopped in repair)
+     - -459.3 at the engine gate's enable, before repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - skew 34.2 ps at the tree; idle power 2.9% of full load (own check, placement parasitics)
+   * - x2
+     - f8's placement, HB1xp67 leaf pads
+     - tree (stopped in repair)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5,343 delay stages (f8 8,503), 309 um2 saved; skew 45.1 ps (f8 34.0)
+   * - f8
+     - ca993f0 RTL, 2dc21e9 flow
+     - global route (detailed route running)
+     - +6.7 after global-route repair (+13.3 after the tree)
+     - 0
+     - +16.9 SS, +12.7 FF
+     - 0
+     - \-
+     - 2,598 gate clones, 8,503 delay stages, 3,477 + 655 hold buffers; 55.70% after the tree; skew 51.1 ps at global route
 
 Sign-off runs
 -------------
@@ -222,9 +249,29 @@ Sign-off runs
      - see ``f6_closure.rst``
    * - s06
      - 3267fda, run f7
-     - all, with --record (running when this was written)
-     - lock, size, design, structure, bench, coverage, equiv, mutants, rtl, gatesim, grid, drc, lvs, placement, power, crossings passed
-     - see ``f7_closure.rst``
+     - all, with --record
+     - SIGNOFF FAIL: 24 passed; clocks and constrained failed only on stale pending rows (since removed); slack and electrical open
+     - shift hold -101.7 ps SS; slew 26/27/93 pins over 0.32 ns at SS/TT/FF; see ``f7_closure.rst``
+   * - s07
+     - f7's database, shift constraints with the SRAM exception
+     - slack, parasitics, corners
+     - SIGNOFF PARTIAL, slack open
+     - shift hold -20.4 ps SS (scan inputs), -46.6 ps FF (gate copies' ENA from the port clock)
+   * - s08
+     - f7's database, 882fc7d constraints
+     - slack, exceptions, sdc, constrained
+     - SIGNOFF PARTIAL, slack open, the rest passed
+     - shift hold -20.4 ps SS, -19.8 ps FF, only on the scan inputs' first hops; constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3
+   * - s09
+     - 99ac7c7
+     - design, bench, coverage, mutants
+     - SIGNOFF PARTIAL, all four passed
+     - bench 15 of 15, three survivors as in s06
+   * - s10
+     - ca993f0
+     - design, bench, coverage, mutants
+     - SIGNOFF PARTIAL, all four passed
+     - bench 15 of 15, bench_iteration_cycles 4,362, three survivors as in s06
 
 The regression g01 (``make regress`` at commit 5c1ca60) decoded
 the 102 cases of ``model/regress.py`` (both graphs, all 51 lifting sizes, four transport
@@ -247,3 +294,5 @@ Records
   them, the first detailed route since f2 and the ECO stage's threshold swaps.
 - ``f7_closure.rst``: f6 rebuilt with scan_en out of hold repair, experiment x1, the slew
   that the estimate misses, extracted skew and idle power.
+- ``f8_closure.rst``: shift hold on f7 (s07, s08), the engine clock gate, runs f8v1 and f8,
+  experiment x2.
