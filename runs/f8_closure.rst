@@ -101,6 +101,9 @@ The own checks on the repaired database (placement parasitics)::
     PASS clock_skew: 38.0 ps over 20537 registers of clk (limit 80 ps), insertion delay 556.6 to 594.6 ps, mean 570.9 ps, SRAM clock pins 562.6 to 590.2 ps, at SS, parasitics estimated from placement
     FAIL utilization: 55.70% (cells 19132.6 um2, macros 31493.9 um2, core 90895.1 um2), target 53% within 2 points
 
+    PASS idle_power: idle standard-cell power 2.180 mW is 3.0% of 73.491 mW at full load on four groups (limit 15%), TT, parasitics estimated from placement
+    POWER idle: standard cells 2.180 mW, macros 4.147 mW                      (f7 final: 23.541 mW, 29.868 mW)
+
 Utilization rose by 0.3 points over f7's final database before global-route repair and the ECO
 add their cells: 2,728 more delay stages (199 um2) and 613 more hold buffers than f7 at this
 stage.
