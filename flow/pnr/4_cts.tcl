@@ -271,7 +271,7 @@ proc trunk_of {net} {
   set result none
   if {$net eq $::engine_net} {
     set result engine
-  } elseif {$net eq $::free_net} {
+  } elseif {$net eq $::clock_net || $net eq $::free_net} {
     set result free
   } elseif {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
@@ -294,7 +294,20 @@ for {set round 0} {$round < 2} {incr round} {
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set trunk [trunk_of [[sta::sta_to_db_pin $pin] getNet]]
     if {$trunk eq "none"} {
-      error "CTS: [get_full_name $pin] is on neither trunk"
+      set chain {}
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      for {set step 0} {$step < 12 && $net ne "NULL"} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          lappend chain "[$net getName] (no driver)"
+          break
+        }
+        set inst [$driver getInst]
+        lappend chain "[$net getName] <- [$inst getName] ([[$inst getMaster] getName])"
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      }
+      error "CTS: [get_full_name $pin] is on neither trunk: [join $chain {, }]"
     }
     set trunk_sum($trunk) [expr {$trunk_sum($trunk) + [get_property $pin arrival_max_rise]}]
     incr trunk_count($trunk)
@@ -307,10 +320,25 @@ for {set round 0} {$round < 2} {incr round} {
   if {$stages < 1} {
     break
   }
-  set input [expr {$engine_mean > $free_mean ? [$free_root findITerm A] : [$engine_gate findITerm CLK]}]
-  set upstream [$input getNet]
-  $input disconnect
-  $input connect [delay_stages $upstream $stages {*}[[$input getInst] getLocation]]
+  # The builder may have cloned the free trunk's buffer, so every copy on the same net moves.
+  if {$engine_mean > $free_mean} {
+    set upstream [[$free_root findITerm A] getNet]
+    set inputs {}
+    foreach iterm [sinks_of $upstream] {
+      if {[string match *clock_free_root [[$iterm getInst] getName]]} {
+        lappend inputs $iterm
+      }
+    }
+  } else {
+    set upstream [[$engine_gate findITerm CLK] getNet]
+    set inputs [list [$engine_gate findITerm CLK]]
+  }
+  set stages_out [delay_stages $upstream $stages {*}[[[lindex $inputs 0] getInst] getLocation]]
+  foreach input $inputs {
+    $input disconnect
+    $input connect $stages_out
+  }
+  puts "CTS trunks: $stages stages ahead of [llength $inputs] trunk drivers"
 }
 
 for {set round 0} {$round < 3} {incr round} {
