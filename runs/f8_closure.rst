@@ -141,3 +141,23 @@ f8: global route
 
 Skew at global route is 51.1 ps against f7's 67.9 ps, with the body of the distribution as
 narrow as before (32.1 ps between the 1% tails). The scan input ports got their hold cells.
+
+f8: detailed route, ECO and final
+---------------------------------
+
+Detailed route at 12 threads took 6,167 s and ended with 0 violations (first pass 39,193,
+second 4,274; f7 38,280 and 4,241). The ECO stage read the extraction::
+
+    ECO before: setup WNS -40.6 ps, hold WNS 1.6 ps (functional mode, SS and FF)
+    ECO setup round 0: 762 cells faster, setup WNS 5.3 ps
+    ECO slew round 2: 41 pins over 290 ps at SS and FF, 0 drivers faster, 41 without a swap
+    ECO slew left at ss: u_ldpc_decoder.u_fifo.entry[3].octet[1].u_gate.u_icg_clone_10/SE, 349.726685 ps, driver wire32245 (BUFx16f_ASAP7_75t_SL) kept
+    TIMING after the ECO at SS: setup WNS 5.3 ps, TNS 0.0 ps, hold WNS 6.3 ps, TNS 0.0 ps
+    TIMING after the ECO at FF: setup WNS 178.3 ps, TNS 0.0 ps, hold WNS 1.6 ps, TNS 0.0 ps
+    FAIL utilization: 55.81% (cells 19235.6 um2, macros 31493.9 um2, core 90895.1 um2), target 53% within 2 points, in 6_final.odb
+
+The 30% slew margin at global route did not mend the scan_en nets into the Q FIFO gate copies:
+they still read up to 350 ps extracted, from the largest SLVT buffers. Their loads must be
+split on the routed database, which the ECO stage cannot do yet. The extracted skew, idle
+power and sign-off of f8 were running when this was written (sign-off s11: timing,
+structure, equiv, rtl, crossings).
