@@ -161,3 +161,12 @@ they still read up to 350 ps extracted, from the largest SLVT buffers. Their loa
 split on the routed database, which the ECO stage cannot do yet. The extracted skew, idle
 power and sign-off of f8 were running when this was written (sign-off s11: timing,
 structure, equiv, rtl, crossings).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 85aff9c, with HOME empty and THREADS=4, passed in
+28 min 47 s: design 14 of 14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2; the flow to
+global placement; the early check (placement 2 of 2, constrained 19 of 19, exceptions 2 of 2,
+sdc 21 of 21); the floorplan check (utilization 53.06% at placement, pin sides and order,
+macros, scan, routing layers).

@@ -122,8 +122,8 @@ slew on extracted parasitics (the estimate the repairs use reads 25 to 40% short
 mostly in wire resistance), core skew 94.8 ps extracted (seven late ungated leaves),
 utilization 55.40% and idle power 34.1%. `runs/f7_closure.rst` has the figures and causes.
 
-CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit 9f7b99a in 32 min 28 s
-with HOME empty and THREADS=4: the bench, coverage and mutant checks of the sign-off, the flow
+CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit 85aff9c (engine clock gate)
+in 28 min 47 s with HOME empty and THREADS=4: the bench, coverage and mutant checks of the sign-off, the flow
 to global placement, the early constraint check on the placed database and the floorplan
 check (13 of 13).
 
