@@ -170,3 +170,29 @@ CI
 global placement; the early check (placement 2 of 2, constrained 19 of 19, exceptions 2 of 2,
 sdc 21 of 21); the floorplan check (utilization 53.06% at placement, pin sides and order,
 macros, scan, routing layers).
+
+f8: own checks and sign-off s11
+-------------------------------
+
+On the final database, extracted::
+
+    PASS clock_skew: 63.8 ps over 20537 registers of clk (limit 80 ps), insertion delay 504.7 to 568.4 ps, mean 536.2 ps, SRAM clock pins 505.2 to 558.8 ps, at SS, parasitics extracted, in 6_final.odb
+    PASS vt_share: SLVT 5.30% of 133002 cells (limit 32%)
+    PASS scan_shift: 8 chains of 2577 to 2578 flops shift a pattern to scan_out, 20619 scan flops, 1 lockup latches
+    PASS reset_x: no X or Z on sb_ready, hd_valid, hd_last, pwr_*, cfg_ack or scan_out in 1200 clk and 282 cfg_clk cycles after reset
+
+Skew passes for the first time on a routed database: the two balanced trunks took it from
+94.8 ps (f7) to 63.8 ps. Sign-off s11 (timing, structure, equiv, rtl, crossings, -j 10)::
+
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    FAIL  rtl          5 of 6 items passed
+          fail registers: 2432 of 20605 registers' next states differ from the RTL: u_ldpc_decoder.advance_fifo, u_ldpc_decoder.advance_queue, u_ldpc_decoder.advance_slot, u_ldpc_decoder.awaited[11], u_ldpc_decoder.awaited[18] and 2427 more
+
+The check's point list gives 800 registers that differ, 1,632 unmatched and 3 undecided,
+nearly all in the decode core and the table preparation, behind the engine gate. equiv passes,
+so the check reads the synthesised netlist the same way; f7 without the gate passed 20,676 of
+20,676. The cause is not traced. Register names are unchanged from f7 (the state stream's
+ring registers, for example), and the sequence state is recoded one-hot as in f7. The bench on
+the final netlist (gatesim, s12) was started to show whether the difference is functional.
