@@ -196,3 +196,18 @@ so the check reads the synthesised netlist the same way; f7 without the gate pas
 20,676. The cause is not traced. Register names are unchanged from f7 (the state stream's
 ring registers, for example), and the sequence state is recoded one-hot as in f7. The bench on
 the final netlist (gatesim, s12) was started to show whether the difference is functional.
+
+s11 then read, on f8's extracted database::
+
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 2 pins over; worst u_ldpc_decoder.u_fifo.entry[3].octet[1].u_gate.u_icg_clone_10/SE 0.3383 ns (at most 0.32)
+          fail slew/func/TT: 3 pins over; worst the same pin, 0.3398 ns
+          fail slew/func/FF: 6 pins over; worst the same pin, 0.3497 ns
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        36 of 37 items passed
+          fail pending/*: nothing fails under the pending row ldpc_engine:slack: remove the row
+    PASS  corners      11 of 11 items passed
+
+Every setup and hold item passes in both modes at every corner, the scan inputs' first hops
+included, so the slack row is removed. The 30% slew margin took the slew misses from 26, 27
+and 93 pins (f7) to 2, 3 and 6, all on one scan_en net into Q FIFO gate copies.

@@ -25,7 +25,7 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | Mutants | 26 of 30, 14 of 20 | mutants 2 of 2; three survivors, each argued below | s10 on the RTL of ca993f0 | met |
 | Setup at SS, 941 ps, after the tree | WNS at least 0 | +13.3 ps, TNS 0, after repair (hold +12.8 ps SS, +9.3 ps FF) | f8, ca993f0 | met before routing |
 | Setup at SS after global route | WNS at least 0 | +6.7 ps, TNS 0, after incremental repair (-65.2 ps before it); no overflow | f8, ca993f0 | met before detailed routing |
-| Setup and hold after detailed route, extracted | at least 0 | f8 (flow's extraction): setup SS -40.6 ps before the ECO stage, +5.3 ps after its 769 threshold swaps, functional hold +6.3 ps SS, +1.6 ps FF; sign-off of f8 not ended when this was written. On f7, s08: functional setup and hold pass at SS, TT and FF, shift hold misses by 20.4 ps only on the scan inputs' first hops (repaired in f8) | f8, ca993f0; s08 on f7, 882fc7d | functional met on f7; f8 not yet judged |
+| Setup and hold after detailed route, extracted | at least 0 | sign-off: every setup and hold item passes in both modes at SS, TT and FF (the slack check failed only on its stale pending row, now removed); flow's extraction: setup SS -40.6 ps before the ECO stage, +5.3 ps after its 769 threshold swaps | s11 on f8, ca993f0 | met |
 | Hold at SS and FF after global route | at least 0 | +16.9 ps SS, +12.7 ps FF | f8, ca993f0 | met before detailed routing |
 | Core clock skew at the registers | at most 80 ps | 63.8 ps over 20,537 registers, insertion 504.7 to 568.4 ps, SRAM clock pins 505.2 to 558.8 ps, SS, extracted (own check); f7 without the engine gate: 94.8 ps | f8, ca993f0 | met |
 | Cells | 116,000 planned (the frozen RTL), at most 1.5 times that in synthesis | 116,284 synthesised (RTL of ca993f0, register arrays mapped word by word; 116,569 for 026988a in f7); 128,971 in f7's final database | synthesis of f8, ca993f0 | met |
@@ -34,7 +34,7 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | SLVT share | at most 32% of cells | 5.30% of 133,002 cells in the final database (own check) | f8, ca993f0 | met |
 | Idle standard-cell power | at most 15% of full load at four groups | f8 with the engine clock gate: 3.0% (2.180 of 73.491 mW, TT) at the repaired tree, placement parasitics (own check); f7 without it: 34.1% extracted | f8, ca993f0; f7, 3267fda | met at the tree, final not yet measured |
 | Routing, DRC, LVS, antenna | clean | routing 5 of 5 (router 0 markers); drc 3 of 3 on 191 of 952 windows (70,952 markers in 17 rules that the check does not judge); lvs 7 of 7 (metal traced to the cells' pins, the kit has no LVS deck); antenna N/A (the kit has no antenna rules) | s06 on f7, 3267fda | met |
-| Slew at every corner, both modes | at most 0.32 ns | f8 (flow's extraction after the ECO): 41 pins over 290 ps, worst 349.7 ps at SS on a scan_en net into the Q FIFO gate copies' SE pins; s06 on f7: 26/27/93 pins over 0.32 ns at SS/TT/FF | f8, ca993f0; s06 on f7 | open |
+| Slew at every corner, both modes | at most 0.32 ns | 2 pins over at SS, 3 at TT, 6 at FF, worst 0.3497 ns on a scan_en net into two Q FIFO gate copies' SE pins (f7: 26, 27, 93) | s11 on f8, ca993f0 | open |
 | Clock pin slew | at most 60 ps | clocks passes every item (built tree, clock-pin slew, port registers' arrivals); the check failed only on its stale pending row, now removed | s06 on f7, 3267fda | met |
 | Crossings bounded | every crossing path | crossings 6 of 6; constrained passes every item (it failed only on its stale pending row, now removed); sdc 21 of 21 | s06 on f7, 3267fda | met |
 | Final netlist against the RTL | every register | f8: rtl 5 of 6, 2,432 of 20,605 registers differ or stay unmatched, nearly all behind the engine gate (cause not traced); equiv 6 of 6, structure 7 of 7, crossings 6 of 6; f7: rtl 6 of 6, gatesim 22 of 22 | s11 on f8, ca993f0; s06 on f7 | open on f8 |
