@@ -211,3 +211,13 @@ s11 then read, on f8's extracted database::
 Every setup and hold item passes in both modes at every corner, the scan inputs' first hops
 included, so the slack row is removed. The 30% slew margin took the slew misses from 26, 27
 and 93 pins (f7) to 2, 3 and 6, all on one scan_en net into Q FIFO gate copies.
+
+Idle power on the final database and the bench on its netlist::
+
+    PASS idle_power: idle standard-cell power 2.140 mW is 2.9% of 74.307 mW at full load on four groups (limit 15%), TT, parasitics extracted, in 6_final.odb
+    PASS  gatesim      22 of 22 items passed                                   (s12)
+
+Idle power passes with the extraction read (f7: 34.1%), so its pending row is removed. The
+bench passes on the synthesised and the final netlist from three random starts and from all
+ones, so the rtl check's differences show no functional fault in any bench run. They are not
+explained, and rtl stays open.

@@ -32,12 +32,12 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | Utilization and outline | 53%, 1.2:1 | 52.98% at the floorplan; 55.81% in f8's final database (own check, limit 2 points: 19,235.6 um2 of cells; f7 55.40%); 335.016 x 279.180 um (1.2000:1) | f8, ca993f0 | utilization open, outline met |
 | Die area, fixed at RTL freeze | 93,500 to 93,560 um2 | 93,529.8 um2 (335.016 x 279.180 um) | f2, 51a046d | met |
 | SLVT share | at most 32% of cells | 5.30% of 133,002 cells in the final database (own check) | f8, ca993f0 | met |
-| Idle standard-cell power | at most 15% of full load at four groups | f8 with the engine clock gate: 3.0% (2.180 of 73.491 mW, TT) at the repaired tree, placement parasitics (own check); f7 without it: 34.1% extracted | f8, ca993f0; f7, 3267fda | met at the tree, final not yet measured |
+| Idle standard-cell power | at most 15% of full load at four groups | 2.9% (2.140 of 74.307 mW, TT, extracted, own check) with the engine clock gate; f7 without it: 34.1% | f8, ca993f0 | met |
 | Routing, DRC, LVS, antenna | clean | routing 5 of 5 (router 0 markers); drc 3 of 3 on 191 of 952 windows (70,952 markers in 17 rules that the check does not judge); lvs 7 of 7 (metal traced to the cells' pins, the kit has no LVS deck); antenna N/A (the kit has no antenna rules) | s06 on f7, 3267fda | met |
 | Slew at every corner, both modes | at most 0.32 ns | 2 pins over at SS, 3 at TT, 6 at FF, worst 0.3497 ns on a scan_en net into two Q FIFO gate copies' SE pins (f7: 26, 27, 93) | s11 on f8, ca993f0 | open |
 | Clock pin slew | at most 60 ps | clocks passes every item (built tree, clock-pin slew, port registers' arrivals); the check failed only on its stale pending row, now removed | s06 on f7, 3267fda | met |
 | Crossings bounded | every crossing path | crossings 6 of 6; constrained passes every item (it failed only on its stale pending row, now removed); sdc 21 of 21 | s06 on f7, 3267fda | met |
-| Final netlist against the RTL | every register | f8: rtl 5 of 6, 2,432 of 20,605 registers differ or stay unmatched, nearly all behind the engine gate (cause not traced); equiv 6 of 6, structure 7 of 7, crossings 6 of 6; f7: rtl 6 of 6, gatesim 22 of 22 | s11 on f8, ca993f0; s06 on f7 | open on f8 |
+| Final netlist against the RTL | every register | f8: gatesim 22 of 22 (bench on both netlists from random starts and all ones); rtl 5 of 6, 2,432 of 20,605 registers differ or stay unmatched, nearly all behind the engine gate (cause not traced); equiv 6 of 6, structure 7 of 7, crossings 6 of 6 | s11 and s12 on f8, ca993f0 | rtl open on f8 |
 | Static IR drop, power grid, power | limits of the specification | ir 2 of 2, grid 7 of 7 and power 4 of 4 (SRAM power is the specification's assumption, so power and drop are estimates) | s06 on f7, 3267fda | met |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from f7's final database (not signed off); check-lef 10 of 10; compare-liberty 124 figures: setup, hold and insertion within 0.1 ps, early outputs up to 156.2 ps below the models' single late arc, late outputs up to 24.8 ps short (hd_last, not traced) | f7, 3267fda | built; differences recorded in doc/integration.rst |
 | Scan, eight balanced chains | shift through every chain | 8 chains of 2,577 to 2,578 flops shift a pattern through the final netlist, 1 lockup latch (own check) | f8, ca993f0 | met |
