@@ -202,14 +202,14 @@ does not give that figure.
      - \-
      - 5,343 delay stages (f8 8,503), 309 um2 saved; skew 45.1 ps (f8 34.0)
    * - f8
-     - ca993f0 RTL, 2dc21e9 flow
-     - global route (detailed route running)
-     - +6.7 after global-route repair (+13.3 after the tree)
+     - ca993f0 RTL, 6c22aaa flow
+     - GDS (detailed route extracted, ECO swaps)
+     - +5.3 after the ECO (-40.6 before); sign-off s11 passes every setup item
      - 0
-     - +16.9 SS, +12.7 FF
+     - +1.6 functional FF; s11 passes every hold item
      - 0
-     - \-
-     - 2,598 gate clones, 8,503 delay stages, 3,477 + 655 hold buffers; 55.70% after the tree; skew 51.1 ps at global route
+     - 0 router violations
+     - 2,598 gate clones, 8,503 delay stages, 3,477 + 655 hold buffers; 55.81% utilization; skew 63.8 ps extracted; idle 2.9%
 
 Sign-off runs
 -------------
@@ -272,6 +272,16 @@ Sign-off runs
      - design, bench, coverage, mutants
      - SIGNOFF PARTIAL, all four passed
      - bench 15 of 15, bench_iteration_cycles 4,362, three survivors as in s06
+   * - s11
+     - ca993f0, run f8
+     - timing, structure, equiv, rtl, crossings
+     - structure, equiv, crossings, parasitics, corners passed; slack passed every item (failed on its stale row); electrical open; rtl failed
+     - slew 2/3/6 pins over at SS/TT/FF, worst 0.3497 ns; rtl 2,432 of 20,605 registers
+   * - s12
+     - ca993f0, run f8
+     - gatesim
+     - SIGNOFF PARTIAL, passed
+     - 22 of 22
 
 The regression g01 (``make regress`` at commit 5c1ca60) decoded
 the 102 cases of ``model/regress.py`` (both graphs, all 51 lifting sizes, four transport

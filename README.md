@@ -122,6 +122,19 @@ slew on extracted parasitics (the estimate the repairs use reads 25 to 40% short
 mostly in wire resistance), core skew 94.8 ps extracted (seven late ungated leaves),
 utilization 55.40% and idle power 34.1%. `runs/f7_closure.rst` has the figures and causes.
 
+Run f8 (`runs/f8_closure.rst`) is the first with the engine clock gate at the root of the
+tree (RTL ca993f0). The tree stage builds one tree below the gate and one below a free trunk
+buffer, balances their mean arrivals with delay stages at the root, and places the gate's
+enable register beside the gate. It routed to 0 router violations, and on its final database
+the own checks read skew 63.8 ps and idle power 2.9% extracted, both passing for the first
+time. Sign-off s11 passed every setup and hold item in both modes at every corner, so the
+shift-mode misses of f7 are mended (the shift constraints no longer check port-clock hold into
+SRAM inputs and gate enables, and the flow repairs the scan input ports' hops). Still open:
+slew on one scan_en net (6 pins at FF, 0.3497 ns), utilization 55.81%, and the rtl check,
+which reads 2,432 registers behind the gate as different while gatesim passes 22 of 22. Its
+clocks, sdc, constrained and exceptions checks, the layout and deck checks and `make signoff`
+from a clean checkout were not run on f8 when this was written.
+
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit 85aff9c (engine clock gate)
 in 28 min 47 s with HOME empty and THREADS=4: the bench, coverage and mutant checks of the sign-off, the flow
 to global placement, the early constraint check on the placed database and the floorplan
