@@ -221,3 +221,18 @@ Idle power passes with the extraction read (f7: 34.1%), so its pending row is re
 bench passes on the synthesised and the final netlist from three random starts and from all
 ones, so the rtl check's differences show no functional fault in any bench run. They are not
 explained, and rtl stays open.
+
+The rest of s11::
+
+    PASS  exceptions   3 of 3 items passed
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 78.862 ps (at most 60), u_reset_sync.stage1$_DFF_P_/CLK; 1 of 20620 pins over
+          fail slew/shift/TT: 78.862 ps (at most 60), u_reset_sync.stage1$_DFF_P_/CLK; 1 of 20620 pins over
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    SIGNOFF FAIL ldpc_engine (not signed off): 8 passed; failed: rtl, slack, clocks; open: electrical
+
+slack failed only on its stale pending row, now removed. The one clock pin over its slew limit
+sits on a leaf of the free trunk's new tree; its cause is not traced, and it is listed in
+pending. Not run on f8: the layout and deck checks (placement, macros, grid, routing, drc,
+lvs), power, ir and the project checks.

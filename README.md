@@ -35,8 +35,8 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | Idle standard-cell power | at most 15% of full load at four groups | 2.9% (2.140 of 74.307 mW, TT, extracted, own check) with the engine clock gate; f7 without it: 34.1% | f8, ca993f0 | met |
 | Routing, DRC, LVS, antenna | clean | routing 5 of 5 (router 0 markers); drc 3 of 3 on 191 of 952 windows (70,952 markers in 17 rules that the check does not judge); lvs 7 of 7 (metal traced to the cells' pins, the kit has no LVS deck); antenna N/A (the kit has no antenna rules) | s06 on f7, 3267fda | met |
 | Slew at every corner, both modes | at most 0.32 ns | 2 pins over at SS, 3 at TT, 6 at FF, worst 0.3497 ns on a scan_en net into two Q FIFO gate copies' SE pins (f7: 26, 27, 93) | s11 on f8, ca993f0 | open |
-| Clock pin slew | at most 60 ps | clocks passes every item (built tree, clock-pin slew, port registers' arrivals); the check failed only on its stale pending row, now removed | s06 on f7, 3267fda | met |
-| Crossings bounded | every crossing path | crossings 6 of 6; constrained passes every item (it failed only on its stale pending row, now removed); sdc 21 of 21 | s06 on f7, 3267fda | met |
+| Clock pin slew | at most 60 ps | 1 of 20,620 clock pins over: u_reset_sync.stage1 at 78.9 ps (TT, both modes); the other clocks items pass | s11 on f8, ca993f0 | open |
+| Crossings bounded | every crossing path | crossings 6 of 6, constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3 | s11 on f8, ca993f0 | met |
 | Final netlist against the RTL | every register | f8: gatesim 22 of 22 (bench on both netlists from random starts and all ones); rtl 5 of 6, 2,432 of 20,605 registers differ or stay unmatched, nearly all behind the engine gate (cause not traced); equiv 6 of 6, structure 7 of 7, crossings 6 of 6 | s11 and s12 on f8, ca993f0 | rtl open on f8 |
 | Static IR drop, power grid, power | limits of the specification | ir 2 of 2, grid 7 of 7 and power 4 of 4 (SRAM power is the specification's assumption, so power and drop are estimates) | s06 on f7, 3267fda | met |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from f7's final database (not signed off); check-lef 10 of 10; compare-liberty 124 figures: setup, hold and insertion within 0.1 ps, early outputs up to 156.2 ps below the models' single late arc, late outputs up to 24.8 ps short (hd_last, not traced) | f7, 3267fda | built; differences recorded in doc/integration.rst |
@@ -132,8 +132,9 @@ shift-mode misses of f7 are mended (the shift constraints no longer check port-c
 SRAM inputs and gate enables, and the flow repairs the scan input ports' hops). Still open:
 slew on one scan_en net (6 pins at FF, 0.3497 ns), utilization 55.81%, and the rtl check,
 which reads 2,432 registers behind the gate as different while gatesim passes 22 of 22. Its
-clocks, sdc, constrained and exceptions checks, the layout and deck checks and `make signoff`
-from a clean checkout were not run on f8 when this was written.
+sdc, constrained and exceptions checks pass, and clocks fails on one clock pin's slew
+(u_reset_sync.stage1, 78.9 ps at TT). The layout and deck checks, power, ir and `make signoff`
+from a clean checkout were not run on f8.
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit 85aff9c (engine clock gate)
 in 28 min 47 s with HOME empty and THREADS=4: the bench, coverage and mutant checks of the sign-off, the flow
