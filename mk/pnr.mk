@@ -69,7 +69,7 @@ $(PNR)/5_route.odb: $(PNR_SCRIPTS)/5_route.tcl $(PNR)/5_route_global.odb
 
 # The ECO stage chooses on the extracted parasitics what they still miss, and makes those
 # changes on the routed database in a session of its own.
-$(PNR)/5_eco.odb: $(PNR_SCRIPTS)/5_eco.tcl $(PNR_SCRIPTS)/5_eco_apply.tcl $(PNR)/5_route.odb
+$(PNR)/5_eco.odb: $(PNR_SCRIPTS)/5_eco.tcl $(PNR_SCRIPTS)/5_eco_apply.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR)/5_route.odb
 	$(call pnr_stage,5_eco)
 	$(call pnr_stage,5_eco_apply)
 

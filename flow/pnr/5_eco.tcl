@@ -1,4 +1,7 @@
+# TT is read besides SS and FF for the clock pins' slew, which sign-off limits at TT.
+set ::env(CORNER) {ss ff tt}
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] eco.tcl]
 
 read_stage 5_route 1
 set block [ord::get_db_block]
@@ -14,7 +17,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 set spef $::env(PNR_DIR)/5_eco.before.spef
 write_spef $spef
-foreach corner {ss ff} {
+foreach corner {ss ff tt} {
   read_spef -corner $corner $spef
 }
 report_slacks "after detailed route"
@@ -41,7 +44,7 @@ puts [format "ECO before: setup WNS %.1f ps, hold WNS %.1f ps (functional mode, 
 # An ECO mends the last few violations. A larger miss goes back to placement or the RTL.
 set eco_limit [expr {[info exists ::env(ECO_LIMIT)] ? $::env(ECO_LIMIT) : -50.0}]
 set changes [open $changes_file w]
-puts $changes "# Written by 5_eco.tcl: threshold swaps, made by 5_eco_apply.tcl on the routed database."
+puts $changes "# Written by 5_eco.tcl: threshold swaps and load splits, made by 5_eco_apply.tcl on the routed database."
 if {$setup_wns < $eco_limit || $hold_wns < $eco_limit} {
   puts [format "ECO skipped: setup WNS %.1f ps, hold WNS %.1f ps, beyond the %.0f ps an ECO mends" \
     $setup_wns $hold_wns $eco_limit]
@@ -232,6 +235,187 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+# LOAD SPLITS
+# A net that no swap mends, because its driver is already the fastest flavour, has its far
+# loads moved behind a new buffer: every load nearer to the centre of the pins still over the
+# goal than to the driver. The buffer is of the driver's kind where that is a buffer, placed at
+# the centre of its loads; 5_eco_apply.tcl places it legally and routes both nets again.
+# Clock cells, clock gates' outputs, macros and tie cells are left to the report.
+set split_nets [dict create]
+set split_setup_keep 30.0                ;# ps of setup slack that a split net must have
+foreach corner {ss ff} {
+  foreach name [slew_violators $corner] {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {[regexp {^(clkbuf|clock_delay|delaybuf|clkload)} [get_full_name $inst]] || [regexp {^(ICG|DLL|fakeram|TIE)} $master]} {
+      continue
+    }
+    # A net of the clock tree is left to the clock pins' rule below.
+    set clock_tree 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[regexp {^(clkbuf|clock_delay|delaybuf|clkload|clock_free_root)} [get_full_name [get_cells -of_objects $load]]]
+          || [get_property $load is_register_clock]} {
+        set clock_tree 1
+        break
+      }
+    }
+    if {$clock_tree} {
+      continue
+    }
+    # Nets and pins are kept as database objects, whose names may differ in their escapes.
+    set db_net [sta::sta_to_db_net $net]
+    if {[get_property $pin direction] eq "input"} {
+      dict set split_nets $db_net [sta::sta_to_db_pin $pin] 1
+    } else {
+      dict set split_nets $db_net {} 1
+    }
+  }
+}
+# A split adds a buffer's delay to the loads it moves, so a net whose loads have little setup
+# slack in functional mode is left to the report.
+set_case_analysis 0 [get_ports scan_en]
+foreach db_net [dict keys $split_nets] {
+  set worst ""
+  foreach load [get_pins -quiet -of_objects [sta_net $db_net] -filter "direction == input"] {
+    set slack [get_property $load slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst ne "" && $worst * 1e12 < $split_setup_keep} {
+    puts [format "ECO split kept off %s: %.1f ps of setup slack at its loads" [$db_net getName] [expr {$worst * 1e12}]]
+    dict unset split_nets $db_net
+  }
+}
+unset_case_analysis [get_ports scan_en]
+
+# CLOCK PINS
+# A register's clock pin over the clock slew limit at TT, less a margin, is split off its
+# leaf net the same way, behind a clock buffer of its own: in f8 one BUFx12f drove the core
+# reset synchronizer's first stage 110 um away, at 78.9 ps at TT (limit 60 ps). The SRAMs'
+# clock pins are counted, not split, and the clock gates' pins are left to the tree.
+set clock_slew_goal 55.0                 ;# ps at TT, against the clock slew limit of 60 ps
+set clock_split_master BUFx4_ASAP7_75t_L
+set register_clock_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+# The limit is set on the design for this report only (a clock-path limit does not reach the
+# report), and the report's data pins are passed over.
+set_max_transition $clock_slew_goal [current_design]
+set clock_nets [dict create]
+set clock_over 0
+set macro_over 0
+foreach name [slew_violators tt] {
+  if {![dict exists $register_clock_pins $name]} {
+    continue
+  }
+  set pin [get_pins $name]
+  set cell_master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+  if {[regexp {^fakeram} $cell_master]} {
+    incr macro_over
+    continue
+  }
+  if {![regexp {^(SDF|DFF|DLL)} $cell_master]} {
+    continue
+  }
+  incr clock_over
+  set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  puts "ECO clock pin over $clock_slew_goal ps at TT: $name, [get_property $pin slew_max] ps at the slowest corner, net [$db_net getName]"
+  dict set split_nets $db_net [sta::sta_to_db_pin $pin] 1
+  dict set clock_nets $db_net 1
+}
+puts "ECO clock pins over $clock_slew_goal ps at TT: $clock_over of registers, $macro_over of SRAMs"
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+set split_count 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {net over} $split_nets {
+  set net_name [$net getName]
+  set driver_term ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_term $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver_term eq "" || [llength $loads] < 2} {
+    puts "ECO split skipped on $net_name: [llength $loads] loads"
+    continue
+  }
+  lassign [pin_xy $driver_term] dx dy
+  # The centre of the loads over the goal; with only the driver over it, of the farthest half.
+  set over_pins [lsearch -all -inline -not [dict keys $over] {}]
+  set cx 0.0
+  set cy 0.0
+  set counted 0
+  set by_distance {}
+  foreach iterm $loads {
+    lassign [pin_xy $iterm] x y
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $name]
+    if {[lsearch -exact $over_pins $iterm] >= 0} {
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+      incr counted
+    }
+  }
+  if {$counted == 0} {
+    foreach entry [lrange [lsort -real -decreasing -index 0 $by_distance] 0 [expr {[llength $loads] / 2 - 1}]] {
+      set cx [expr {$cx + [lindex $entry 1]}]
+      set cy [expr {$cy + [lindex $entry 2]}]
+      incr counted
+    }
+  }
+  set cx [expr {$cx / $counted}]
+  set cy [expr {$cy / $counted}]
+  set moved {}
+  set mx 0.0
+  set my 0.0
+  foreach entry $by_distance {
+    lassign $entry distance x y name
+    if {abs($x - $cx) + abs($y - $cy) < $distance} {
+      lappend moved $name
+      set mx [expr {$mx + $x}]
+      set my [expr {$my + $y}]
+    }
+  }
+  if {[llength $moved] == 0 || [llength $moved] == [llength $loads]} {
+    puts "ECO split skipped on $net_name: [llength $moved] of [llength $loads] loads would move"
+    continue
+  }
+  set master [[[$driver_term getInst] getMaster] getName]
+  if {[dict exists $clock_nets $net]} {
+    set master $clock_split_master
+  } elseif {![string match BUF* $master]} {
+    set master BUFx12f_ASAP7_75t_SL
+  } elseif {[regexp {^BUFx[23]_} $master]} {
+    set master BUFx4f_ASAP7_75t_SL
+  }
+  set x [expr {round($mx / [llength $moved])}]
+  set y [expr {round($my / [llength $moved])}]
+  puts $changes [list eco_split $net_name $master $x $y $moved]
+  puts [format "ECO split %s: %d of %d loads behind a new %s at (%.1f, %.1f) um" $net_name \
+    [llength $moved] [llength $loads] $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr split_count
+}
+puts "ECO $split_count nets split"
+
 set_case_analysis 0 [get_ports scan_en]
 puts [format "ECO after the slew swaps: setup WNS %.1f ps, hold WNS %.1f ps (functional mode)" [worst max] [worst min]]
 
