@@ -150,11 +150,12 @@ own-checks:
 	echo "OWN CHECKS PASSED"
 
 # SIGN-OFF
-# The whole flow through GDS, the sign-off command and the own checks. Every part runs, and
-# the target fails if any part failed.
+# The whole flow through GDS, the model's vectors for the bench runs, the sign-off command and
+# the own checks. Every part runs, and the target fails if any part failed.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory final || failed="$$failed final"; \
+	$(MAKE) --no-print-directory vectors || failed="$$failed vectors"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks OWN_LAYOUT_DB=$(PNR)/6_final.odb OWN_TREE_DB=$(PNR)/6_final.odb \
 	  || failed="$$failed own-checks"; \
