@@ -75,7 +75,11 @@ simplemap w:* a:keep %i %ci1 {t:$*dff*} %i
 setattr -set keep 1 w:* a:keep %i %ci1 {t:$_*DFF*_} %i
 
 # GENERIC SYNTHESIS BY UNIT
-synth -top $top -noabc -run begin:check
+# State machines keep the encoding that the RTL gives them (-nofsm). Recoded one-hot, the
+# sequence's state was paired with the RTL's by the rtl check of sign-off until the scan chains
+# were stitched through it, and not after (f9's databases stage by stage; t10 kept the
+# encodings and passed on the stitched database).
+synth -top $top -noabc -nofsm -run begin:check
 
 # Flops are named inside their own module first, so that after flattening each keeps the
 # hierarchical name of the register it implements.

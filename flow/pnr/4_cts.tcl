@@ -110,9 +110,36 @@ foreach gate [$block getInsts] {
 }
 global_connect
 
+# SYNCHRONIZERS
+# Placement pulled the core reset synchronizer's first stage 160 um away from its second,
+# toward the rst_n pin on the north edge. Alone there, the tree gave it a leaf of its own
+# behind one buffer 110 um away, at a clock slew of 78.9 ps at TT (limit 60 ps, f8). Each
+# synchronizer's first stage goes beside its second, where that stage's leaf is, and the
+# long input net is buffered by the repair below. The legalization after the tree places it.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match {*.stage1$_DFF_P_} $name]} {
+    continue
+  }
+  set second [$block findInst [string map {.stage1$ .stage2$} $name]]
+  if {$second eq "NULL"} {
+    error "CTS: no second stage beside $name"
+  }
+  lassign [$inst getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  set distance [expr {double(abs($x1 - $x2) + abs($y1 - $y2)) / $dbu}]
+  if {$distance > 10.0} {
+    $inst setLocation $x2 $y2
+    $inst setPlacementStatus PLACED
+    puts [format "CTS %s: moved %.1f um to its second stage" $name $distance]
+  }
+}
+
 # The enable now reaches every copy, so its net is buffered again before the tree.
 estimate_parasitics -placement
 repair_design
+
 
 # ROOT
 # The pin feeds two trunks: the engine gate, and a buffer for the units that run while idle
