@@ -306,3 +306,5 @@ Records
   that the estimate misses, extracted skew and idle power.
 - ``f8_closure.rst``: shift hold on f7 (s07, s08), the engine clock gate, runs f8v1 and f8,
   experiment x2.
+- ``f9_closure.rst``: f8 rebuilt from an empty build, the rtl check traced stage by stage
+  (t10), the synchronizer's clock pin (t9), and the ECO stage's load splits.

@@ -10,7 +10,7 @@ ASAP7 block at 1.0625 GHz (941 ps) with four 256x256 SRAMs for the code block's 
 
 ![layout](runs/layout.png)
 
-The picture is the final database of run f8 (cells in blue, SRAMs in yellow, pins in red), drawn by `make layout-image LAYOUT_STAGE=6_final`.
+The picture is the final database of run f9 (cells in blue, SRAMs in yellow, pins in red), drawn by `make layout-image LAYOUT_STAGE=6_final`.
 
 ## Targets and results
 
