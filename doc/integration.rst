@@ -108,19 +108,21 @@ Liberty models, as the earliest and latest arrival (``min_clock_tree_path`` and
      - Insertion from the ``clk`` pin (Liberty models)
      - Measured at the registers
    * - SS
-     - 368.7 ps earliest, 475.4 ps latest (run f7, not signed off)
-     - 443.9 to 538.8 ps over 20,536 registers (mean 474.5 ps), 448.5 to 496.2 ps at the SRAM
-       clock pins (estimate), with extracted parasitics and the 5% derate (run f7)
+     - 412.6 ps earliest, 520.2 ps latest (run f9, not signed off)
+     - 505.2 to 593.7 ps over 20,537 registers (mean 536.9 ps), 505.7 to 558.8 ps at the SRAM
+       clock pins (estimate), with extracted parasitics and the 5% derate (run f9)
    * - FF
-     - 226.3 ps earliest, 314.0 ps latest (run f7, not signed off)
+     - 247.6 ps earliest, 327.7 ps latest (run f9, not signed off)
      - not measured
 
 The spread inside the block is specified at 80 ps, because the freeze broadcast has no room
-for more. Run f7 measured 94.8 ps at SS (41.6 ps between the 1% tails; the late end is seven
-ungated tree leaves), which is open. The models' figures come from OpenSTA without the
-derate; with it, the earliest and latest arrivals at SS are 350.3 and 499.2 ps. The arrivals also moved by more than
-100 ps between the tree stage (619 to 706 ps, placement estimate) and the extracted final
-database, so the top balances against the final views only.
+for more. Run f9 measured 88.4 ps at SS, which is open: its latest register is the core reset
+synchronizer's first stage, behind a clock buffer that the ECO stage added to mend that pin's
+clock slew; run f8, the same tree without that buffer, measured 63.8 ps. The models' figures
+come from OpenSTA without the derate; with it, the earliest and latest arrivals at SS are
+392.0 and 546.2 ps. The arrivals also moved by more than 100 ps between the tree stage
+(placement estimate) and the extracted final database in run f7, so the top balances against
+the final views only.
 
 The port budgets in the block's constraints count from the mean arrival at the engine's
 registers, not from the ``clk`` pin. The top therefore drives each engine's ``clk`` pin
@@ -251,7 +253,8 @@ table of the sign-off configuration. The top must feed each engine at least at t
    * - Power of one engine, TT, bench workload
      - 145.6 mW, of which 62 mW is the assumed SRAM power (estimate, sign-off s03 on run f2)
    * - Standard-cell power, TT, four groups
-     - 56.7 mW at full load and 9.9 mW idle with the clock running (run f2)
+     - 74.3 mW at full load and 2.1 mW idle, with the engine clock stopped while idle
+       (extracted parasitics, own check on run f9)
    * - Four engines at full load
      - 582.5 mW at TT (estimate, four times the figure above)
 
@@ -463,15 +466,16 @@ Two checks hold the views to the database they come from:
   block's derate, and a section missing on either side fails the target.
   ``make compare-liberty-fails`` shows that it rejects a model without one setup arc.
 
-On run f7's final database (not signed off) ``make check-lef`` passed every item (outline,
+On run f9's final database (not signed off) ``make check-lef`` passed every item (outline,
 449 pins by name and kind, 447 signal pins by edge, layer and position, both supply nets on M8
 and M9, M1 to M7 blocked), and ``make compare-liberty`` compared 124 figures at SS and FF.
 Setup, hold and clock insertion in the models equal OpenSTA's without derate within 0.1 ps.
 Clock-to-output differs, because a model carries one arc per output, the latest, which the top
-also reads as the earliest: the early arrival in OpenSTA lies up to 156.2 ps below the model at
-SS (hd_valid) and 102.1 ps at FF (pwr_groups), so the top's hold check against these outputs is
-that much optimistic. The late arcs of some outputs read up to 24.8 ps short of OpenSTA at SS
-(hd_last) and 14.0 ps at SS (hd_valid); the cause of that shortfall was not traced, so the top
-should add 25 ps to the models' late output arcs at SS until it is. With the block's 5% derate, setup and hold at the inputs read 5 to 34 ps
-worse than the models. ``make check-lef-fails`` and ``make compare-liberty-fails`` rejected
-their corrupted copies.
+also reads as the earliest: the early arrival in OpenSTA lies up to 169.0 ps below the model at
+SS and 106.3 ps at FF (both hd_valid), so the top's hold check against these outputs is that
+much optimistic. The late arcs are up to 13.9 ps longer than OpenSTA's at SS (pwr_target),
+except sb_ready's, which is 7.5 ps shorter at SS and 4.2 ps at FF; the cause of that shortfall
+was not traced, so the top should add 8 ps to sb_ready's late arc until it is. With the
+block's 5% derate, setup and hold at the inputs read up to 37.3 ps worse than the models
+(sb_valid at SS; scan_en, held constant in both modes, 146.7 ps). ``make check-lef-fails``
+and ``make compare-liberty-fails`` rejected their corrupted copies.
