@@ -131,3 +131,47 @@ The first ``make signoff`` on f9 was stopped after seven minutes: the target ran
 without the model's vectors, which a clean checkout does not have, so design (files), bench,
 coverage and gatesim failed on the missing ``build/vectors``. The target now builds them
 first (commit 9e08f6f), and the run was started again at 02:16 UTC.
+
+f9: own checks
+--------------
+
+Run on f9's final database in a folder of their own while the sign-off ran::
+
+    PASS scan_shift: 8 chains of 2577 to 2578 flops, 20619 scan flops, 1 lockup latches, 2866 cycles at 5 ns
+    PASS reset_x: no X or Z on sb_ready, hd_valid, hd_last, pwr_*, cfg_ack or scan_out after reset
+    PASS vt_share: SLVT 5.30% of 133005 cells (limit 32%)
+    FAIL utilization: 55.81% (cells 19236.4 um2, macros 31493.9 um2, core 90895.1 um2), target 53% within 2 points
+    PASS outline_ratio: die 335.016 x 279.180 um, 1.2000 to 1
+    FAIL clock_skew: 88.4 ps over 20537 registers of clk (limit 80 ps), insertion delay 505.2 to 593.7 ps, mean 536.9 ps, SRAM clock pins 505.7 to 558.8 ps, at SS, parasitics extracted
+         latest u_reset_sync.stage1$_DFF_P_/CLK 593.7 ps
+    PASS idle_power: idle standard-cell power 2.145 mW is 2.9% of 74.312 mW at full load on four groups (limit 15%), TT, parasitics extracted
+
+The skew fails on one register: the ECO's BUFx4 mended the synchronizer's clock-pin slew but
+made it the latest register of the block, 25 ps after f8's latest (568.4 ps). The buffer adds
+its own delay to a branch that already arrived late through the long wire. The fix at the
+cause is f10's (below), which puts the stage on an ordinary leaf.
+
+Run f10: both fixes at the cause, to global route
+-------------------------------------------------
+
+f10 is commit 15f6f75 (synthesis with -nofsm, the synchronizer move at the tree stage), built
+from synthesis in its own folder at 4 threads while f9's sign-off ran, and stopped after global
+route: its detailed route needs the machine alone (above)::
+
+    synthesis           115,991 cells, 15,157.4 um2, 20,614 flops
+    global placement    WNS -43.7 ps, TNS -3,543.4 ps, 204 endpoints
+    detailed placement  WNS +30.8 ps
+    tree                CTS u_reset_sync.stage1$_DFF_P_: moved 84.1 um to its second stage
+                        skew 36.5 ps (24.2 ps without the first and last 1%), insertion 555.9 to 592.4 ps
+    repair              setup +17.7 ps SS, hold +17.4 ps SS, +8.1 ps FF
+    global route        1,344,203 um; clock insertion 567.7 to 680.4 ps, skew 112.7 ps (31.3 ps without the 1% tails)
+                        setup -104.7 ps SS before repair, +0.8 ps after it; hold +19.1 ps SS, +7.3 ps FF; 6 scan-input delay cells
+
+The rtl check passed 6 of 6 on f10's tree database (scan chains stitched, tree built, 306 s)
+and on its global-route database after repair (250 s), where f9's fail. At global route the skew is not met: seven registers of the decode core arrive
+between 666 and 680 ps, for example ``u_ldpc_decoder.r1[17]`` on ``clknet_leaf_218_engine_clk_regs``,
+whose BUFx8 at (218.2, 89.1) um drives three registers, this one 44 um away at a clock slew of
+66 ps, behind BUFx2 delay stages that already arrive at 629 ps. The leaf balancing padded that
+leaf on placement estimates, and the routed wire to the far register adds the rest. This has
+to be mended in the tree stage (a leaf's registers within a span that the estimate holds to)
+before f10 is routed.

@@ -22,26 +22,26 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 |---|---|---|---|---|
 | Iteration cycles, BG1 Z = 384, four groups | at most 4,750 | 4,362 (bench workload) | sign-off s02, 0626c4e | met |
 | Bit-exact to the model at every group setting | all runs | 11 of 11 bench runs; regression of 102 cases (408 code blocks, both graphs, all 51 sizes, G = 1 to 4), also on the RTL with the engine clock gate; bench 15 of 15 in sign-off | s01, e57af96; g01, 5c1ca60; s10, ca993f0 | met on RTL |
-| Mutants | 26 of 30, 14 of 20 | mutants 2 of 2; three survivors, each argued below | s10 on the RTL of ca993f0 | met |
+| Mutants | 26 of 30, 14 of 20 | mutants 2 of 2; three survivors, each argued below; bench 15 of 15, coverage 3 of 3 | s13 on f9 (`make signoff`), RTL ca993f0 | met |
 | Setup at SS, 941 ps, after the tree | WNS at least 0 | +13.3 ps, TNS 0, after repair (hold +12.8 ps SS, +9.3 ps FF) | f8, ca993f0 | met before routing |
 | Setup at SS after global route | WNS at least 0 | +6.7 ps, TNS 0, after incremental repair (-65.2 ps before it); no overflow | f8, ca993f0 | met before detailed routing |
-| Setup and hold after detailed route, extracted | at least 0 | sign-off: every setup and hold item passes in both modes at SS, TT and FF (the slack check failed only on its stale pending row, now removed); flow's extraction: setup SS -40.6 ps before the ECO stage, +5.3 ps after its 769 threshold swaps | s11 on f8, ca993f0 | met |
+| Setup and hold after detailed route, extracted | at least 0 | sign-off: slack 36 of 36, every setup and hold item in both modes at SS, TT and FF; flow's extraction: setup SS -40.6 ps before the ECO stage, +4.6 ps after its 769 threshold swaps and 3 load splits, hold +6.3 ps SS, +1.3 ps FF | s13 on f9, 9e08f6f | met |
 | Hold at SS and FF after global route | at least 0 | +16.9 ps SS, +12.7 ps FF | f8, ca993f0 | met before detailed routing |
-| Core clock skew at the registers | at most 80 ps | 63.8 ps over 20,537 registers, insertion 504.7 to 568.4 ps, SRAM clock pins 505.2 to 558.8 ps, SS, extracted (own check); f7 without the engine gate: 94.8 ps | f8, ca993f0 | met |
+| Core clock skew at the registers | at most 80 ps | 88.4 ps over 20,537 registers, insertion 505.2 to 593.7 ps, SS, extracted (own check); the latest is u_reset_sync.stage1 behind the clock buffer that f9's ECO added; f8 without that buffer: 63.8 ps; f10 (synchronizer moved at the tree) reads 112.7 ps at global route, one late leaf | f9, c2098e1; f10, 15f6f75 | open |
 | Cells | 116,000 planned (the frozen RTL), at most 1.5 times that in synthesis | 116,284 synthesised (RTL of ca993f0, register arrays mapped word by word; 116,569 for 026988a in f7); 128,971 in f7's final database | synthesis of f8, ca993f0 | met |
-| Utilization and outline | 53%, 1.2:1 | 52.98% at the floorplan; 55.81% in f8's final database (own check, limit 2 points: 19,235.6 um2 of cells; f7 55.40%); 335.016 x 279.180 um (1.2000:1) | f8, ca993f0 | utilization open, outline met |
+| Utilization and outline | 53%, 1.2:1 | 52.98% at the floorplan; 55.81% in f9's final database (own check, limit 2 points: 19,236.4 um2 of cells; f7 55.40%); 335.016 x 279.180 um (1.2000:1) | f9, c2098e1 | utilization open, outline met |
 | Die area, fixed at RTL freeze | 93,500 to 93,560 um2 | 93,529.8 um2 (335.016 x 279.180 um) | f2, 51a046d | met |
-| SLVT share | at most 32% of cells | 5.30% of 133,002 cells in the final database (own check) | f8, ca993f0 | met |
-| Idle standard-cell power | at most 15% of full load at four groups | 2.9% (2.140 of 74.307 mW, TT, extracted, own check) with the engine clock gate; f7 without it: 34.1% | f8, ca993f0 | met |
+| SLVT share | at most 32% of cells | 5.30% of 133,005 cells in the final database (own check) | f9, c2098e1 | met |
+| Idle standard-cell power | at most 15% of full load at four groups | 2.9% (2.145 of 74.312 mW, TT, extracted, own check) with the engine clock gate; f7 without it: 34.1% | f9, c2098e1 | met |
 | Routing, DRC, LVS, antenna | clean | routing 5 of 5 (router 0 markers); drc 3 of 3 on 191 of 952 windows (70,952 markers in 17 rules that the check does not judge); lvs 7 of 7 (metal traced to the cells' pins, the kit has no LVS deck); antenna N/A (the kit has no antenna rules) | s06 on f7, 3267fda | met |
-| Slew at every corner, both modes | at most 0.32 ns | 2 pins over at SS, 3 at TT, 6 at FF, worst 0.3497 ns on a scan_en net into two Q FIFO gate copies' SE pins (f7: 26, 27, 93) | s11 on f8, ca993f0 | open |
+| Slew at every corner, both modes | at most 0.32 ns | electrical: every item passes (the check failed only on its stale pending row, now removed); the ECO stage split the two scan_en nets of f8's misses (f8: 2/3/6 pins over at SS/TT/FF) | s13 on f9, 9e08f6f | met |
 | Clock pin slew | at most 60 ps | 1 of 20,620 clock pins over: u_reset_sync.stage1 at 78.9 ps (TT, both modes); the other clocks items pass | s11 on f8, ca993f0 | open |
 | Crossings bounded | every crossing path | crossings 6 of 6, constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3 | s11 on f8, ca993f0 | met |
-| Final netlist against the RTL | every register | f8: gatesim 22 of 22 (bench on both netlists from random starts and all ones); rtl 5 of 6, 2,432 of 20,605 registers differ or stay unmatched, nearly all behind the engine gate (cause not traced); equiv 6 of 6, structure 7 of 7, crossings 6 of 6 | s11 and s12 on f8, ca993f0 | rtl open on f8 |
+| Final netlist against the RTL | every register | f9: gatesim 22 of 22, equiv 6 of 6, structure 7 of 7; rtl 5 of 6, 2,432 of 20,605 registers differ or stay unmatched. Traced: the check passes through global placement and fails from scan stitching on, on the recoded state machine; with the encodings kept (f10) it passes on the tree database | s13 on f9, 9e08f6f; f10, 15f6f75 | rtl open on f9, fix not yet routed |
 | Static IR drop, power grid, power | limits of the specification | ir 2 of 2, grid 7 of 7 and power 4 of 4 (SRAM power is the specification's assumption, so power and drop are estimates) | s06 on f7, 3267fda | met |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from f7's final database (not signed off); check-lef 10 of 10; compare-liberty 124 figures: setup, hold and insertion within 0.1 ps, early outputs up to 156.2 ps below the models' single late arc, late outputs up to 24.8 ps short (hd_last, not traced) | f7, 3267fda | built; differences recorded in doc/integration.rst |
-| Scan, eight balanced chains | shift through every chain | 8 chains of 2,577 to 2,578 flops shift a pattern through the final netlist, 1 lockup latch (own check) | f8, ca993f0 | met |
-| Four-state reset check | no unknown control output | pass (own check) | f8, ca993f0 | met |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from f9's final database (not signed off); check-lef 10 of 10; compare-liberty 124 figures: setup, hold and insertion within 0.1 ps, early outputs up to 169.0 ps below the models' single late arc, late outputs up to 7.5 ps short (sb_ready, not traced) | f9, 9e08f6f | built; differences recorded in doc/integration.rst |
+| Scan, eight balanced chains | shift through every chain | 8 chains of 2,577 to 2,578 flops shift a pattern through the final netlist, 1 lockup latch (own check) | f9, c2098e1 | met |
+| Four-state reset check | no unknown control output | pass (own check) | f9, c2098e1 | met |
 
 Mutant survivors of s02. The bench now catches the second, and a run of the bench, mutant and
 coverage checks on commit dbb4e3f caught 28 of 30 and 19 of 20, with 97.9% of lines and 96.1%
@@ -136,10 +136,24 @@ sdc, constrained and exceptions checks pass, and clocks fails on one clock pin's
 (u_reset_sync.stage1, 78.9 ps at TT). The layout and deck checks, power, ir and `make signoff`
 from a clean checkout were not run on f8.
 
-CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit 85aff9c (engine clock gate)
-in 28 min 47 s with HOME empty and THREADS=4: the bench, coverage and mutant checks of the sign-off, the flow
-to global placement, the early constraint check on the placed database and the floorplan
-check (13 of 13).
+Run f9 (`runs/f9_closure.rst`) rebuilt f8 from an empty build of a fresh checkout; every
+figure to detailed routing repeated f8's. The rtl check was traced on its databases stage by
+stage: it passes through global placement and fails from the stitching of the scan chains
+on, where it no longer pairs the sequence's state machine, recoded one-hot by synthesis, with
+the RTL's. The ECO stage now splits the far loads of nets that no threshold swap mends and
+routes them again, which took the two scan_en nets of f8's slew misses and gave the reset
+synchronizer's first stage a clock buffer of its own: sign-off s13 (`make signoff` on f9)
+passes every electrical item and every setup and hold item, but the buffer made that stage the
+latest register, so the own skew check reads 88.4 ps (limit 80). Run f10 (commit 15f6f75)
+takes both fixes to the cause, synthesis that keeps the state encodings and the synchronizer's
+first stage moved beside its second before the tree, and was built to global route only: the
+rtl check passes on its tree and global-route databases, and one late leaf of the decode core
+gives 112.7 ps of skew at global route, which the tree stage must mend before f10 is routed.
+
+CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit a5c0d75 in 1,256 s with
+HOME empty and THREADS=4: the bench, coverage and mutant checks of the sign-off, the flow to
+global placement, the early constraint check on the placed database and the floorplan check
+(13 of 13).
 
 ## Building
 
@@ -159,7 +173,7 @@ as signed off.
 | `make place-global` | floorplan, power grid, scan flops and global placement |
 | `make place`, `make cts`, `make route`, `make final` | the remaining stages, one database each under `build/pnr` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | rebuilds everything and runs the full sign-off and the project's own checks |
+| `make signoff` | rebuilds everything, writes the model's vectors (PYTHON must have py3gpp) and runs the full sign-off and the project's own checks |
 | `make views` | the hand-off views under `build/views`: GDS, LEF abstract, Liberty at SS and FF (one session per corner), netlist, SPEF, SDC and pin order |
 
 `build/` is a scratch folder and is never committed.
