@@ -210,6 +210,42 @@ does not give that figure.
      - 0
      - 0 router violations
      - 2,598 gate clones, 8,503 delay stages, 3,477 + 655 hold buffers; 55.81% utilization; skew 63.8 ps extracted; idle 2.9%
+   * - t9
+     - f9's placement, synchronizer first stage moved before the tree
+     - tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - stage1 clock slew 17.4 ps (f9 91.0, SS estimated); skew 43.8 ps (f9 34.0), insertion +15 ps
+   * - t10
+     - a5c0d75 with synthesis -nofsm
+     - global placement, then cut after scan stitching
+     - -43.7 (gpl)
+     - -3.5
+     - \-
+     - \-
+     - \-
+     - 115,991 cells; rtl check 6 of 6 on the stitched database (f9 fails there)
+   * - f9
+     - a5c0d75 to detailed route, c2098e1 and 9e08f6f from the ECO stage
+     - GDS (rebuilt from an empty build; ECO swaps and load splits)
+     - +4.6 after the ECO (-40.6 before); sign-off s13 slack 36 of 36
+     - 0
+     - +1.3 functional FF; s13 passes every hold item
+     - 0
+     - 0 router violations (first route killed out of memory, run again alone)
+     - 3 load splits; 55.81% utilization; skew 88.4 ps extracted (the synchronizer's new clock buffer); idle 2.9%
+   * - f10
+     - 15f6f75 (synthesis -nofsm, synchronizer moved at the tree)
+     - global route (stopped)
+     - +0.8 after global-route repair (-104.7 before)
+     - 0
+     - +19.1 SS, +7.3 FF
+     - 0
+     - \-
+     - 115,991 cells; tree skew 36.5 ps, 112.7 ps at global route (one late leaf); rtl check 6 of 6 on its tree and global-route databases
 
 Sign-off runs
 -------------
