@@ -35,8 +35,8 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | Idle standard-cell power | at most 15% of full load at four groups | 2.9% (2.145 of 74.312 mW, TT, extracted, own check) with the engine clock gate; f7 without it: 34.1% | f9, c2098e1 | met |
 | Routing, DRC, LVS, antenna | clean | routing 5 of 5 (router 0 markers); drc 3 of 3 on 191 of 952 windows (70,952 markers in 17 rules that the check does not judge); lvs 7 of 7 (metal traced to the cells' pins, the kit has no LVS deck); antenna N/A (the kit has no antenna rules) | s06 on f7, 3267fda | met |
 | Slew at every corner, both modes | at most 0.32 ns | electrical: every item passes (the check failed only on its stale pending row, now removed); the ECO stage split the two scan_en nets of f8's misses (f8: 2/3/6 pins over at SS/TT/FF) | s13 on f9, 9e08f6f | met |
-| Clock pin slew | at most 60 ps | 1 of 20,620 clock pins over: u_reset_sync.stage1 at 78.9 ps (TT, both modes); the other clocks items pass | s11 on f8, ca993f0 | open |
-| Crossings bounded | every crossing path | crossings 6 of 6, constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3 | s11 on f8, ca993f0 | met |
+| Clock pin slew | at most 60 ps | clocks: every item passes (the check failed only on its stale pending row, now removed); u_reset_sync.stage1, 78.9 ps at TT in f8, is behind a clock buffer of its own from the ECO stage | s13 on f9, 9e08f6f | met |
+| Crossings bounded | every crossing path | crossings 6 of 6, constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3 | s13 on f9, 9e08f6f | met |
 | Final netlist against the RTL | every register | f9: gatesim 22 of 22, equiv 6 of 6, structure 7 of 7; rtl 5 of 6, 2,432 of 20,605 registers differ or stay unmatched. Traced: the check passes through global placement and fails from scan stitching on, on the recoded state machine; with the encodings kept (f10) it passes on the tree database | s13 on f9, 9e08f6f; f10, 15f6f75 | rtl open on f9, fix not yet routed |
 | Static IR drop, power grid, power | limits of the specification | ir 2 of 2, grid 7 of 7 and power 4 of 4 (SRAM power is the specification's assumption, so power and drop are estimates) | s06 on f7, 3267fda | met |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from f9's final database (not signed off); check-lef 10 of 10; compare-liberty 124 figures: setup, hold and insertion within 0.1 ps, early outputs up to 169.0 ps below the models' single late arc, late outputs up to 7.5 ps short (sb_ready, not traced) | f9, 9e08f6f | built; differences recorded in doc/integration.rst |
