@@ -248,15 +248,16 @@ table of the sign-off configuration. The top must feed each engine at least at t
    * - Figure
      - Value
    * - Static drop inside the block, from the feed points
-     - At most 3% per rail. To be measured on the signed-off database (estimate, with the
-       specification's macro power).
+     - 2.10% on VDD and 2.17% on VSS at worst, against 3% per rail (sign-off s13 on run f9,
+       not signed off; estimate, with the specification's macro power)
    * - Power of one engine, TT, bench workload
-     - 145.6 mW, of which 62 mW is the assumed SRAM power (estimate, sign-off s03 on run f2)
+     - 138 mW as the drop analysis reads it, with the assumed SRAM power (estimate, sign-off
+       s13 on run f9)
    * - Standard-cell power, TT, four groups
      - 74.3 mW at full load and 2.1 mW idle, with the engine clock stopped while idle
        (extracted parasitics, own check on run f9)
    * - Four engines at full load
-     - 582.5 mW at TT (estimate, four times the figure above)
+     - 552 mW at TT (estimate, four times the figure above)
 
 The drops of the two levels add. The top must hold its own drop to the feed points within the
 modem's total less the block's 3%, with all four engines at full load.

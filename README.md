@@ -38,7 +38,7 @@ PASS yet, and the items still open are listed in `signoff/pending` and below.
 | Clock pin slew | at most 60 ps | clocks: every item passes (the check failed only on its stale pending row, now removed); u_reset_sync.stage1, 78.9 ps at TT in f8, is behind a clock buffer of its own from the ECO stage | s13 on f9, 9e08f6f | met |
 | Crossings bounded | every crossing path | crossings 6 of 6, constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3 | s13 on f9, 9e08f6f | met |
 | Final netlist against the RTL | every register | f9: gatesim 22 of 22, equiv 6 of 6, structure 7 of 7; rtl 5 of 6, 2,432 of 20,605 registers differ or stay unmatched. Traced: the check passes through global placement and fails from scan stitching on, on the recoded state machine; with the encodings kept (f10) it passes on the tree database | s13 on f9, 9e08f6f; f10, 15f6f75 | rtl open on f9, fix not yet routed |
-| Static IR drop, power grid, power | limits of the specification | ir 2 of 2, grid 7 of 7 and power 4 of 4 (SRAM power is the specification's assumption, so power and drop are estimates) | s06 on f7, 3267fda | met |
+| Static IR drop, power grid, power | limits of the specification | ir 2 of 2 (worst static drop 2.10% on VDD, 2.17% on VSS, total power 138 mW as the drop analysis reads it, with the specification's SRAM power), grid 7 of 7, power 4 of 4; SRAM power is the specification's assumption, so power and drop are estimates | s13 on f9, 9e08f6f | met |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from f9's final database (not signed off); check-lef 10 of 10; compare-liberty 124 figures: setup, hold and insertion within 0.1 ps, early outputs up to 169.0 ps below the models' single late arc, late outputs up to 7.5 ps short (sb_ready, not traced) | f9, 9e08f6f | built; differences recorded in doc/integration.rst |
 | Scan, eight balanced chains | shift through every chain | 8 chains of 2,577 to 2,578 flops shift a pattern through the final netlist, 1 lockup latch (own check) | f9, c2098e1 | met |
 | Four-state reset check | no unknown control output | pass (own check) | f9, c2098e1 | met |
