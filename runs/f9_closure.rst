@@ -175,3 +175,26 @@ whose BUFx8 at (218.2, 89.1) um drives three registers, this one 44 um away at a
 leaf on placement estimates, and the routed wire to the far register adds the rest. This has
 to be mended in the tree stage (a leaf's registers within a span that the estimate holds to)
 before f10 is routed.
+
+Sign-off s13: ``make signoff`` on f9
+------------------------------------
+
+``make signoff THREADS=8 PYTHON=<venv with py3gpp> SIGNOFF_CONFIG="signoff/ldpc_engine.toml -j 10 --record"``
+in the checkout whose build began empty this session, at commit 9e08f6f (the flow's stages
+were up to date, so it wrote the vectors and ran the sign-off and the own checks), started
+02:16 UTC::
+
+    PASS lock 2/2, size 2/2, structure 7/7, design 14/14, bench 15/15, coverage 3/3, equiv 6/6,
+         placement 4/4, grid 7/7, gatesim 22/22, mutants 2/2, power 4/4, crossings 6/6,
+         parasitics 3/3, corners 11/11, slack 36/36, lvs 7/7, drc 3/3, ir 2/2, macros 11/11,
+         exceptions 3/3, constrained 19/19, sdc 21/21, routing 5/5 (4,953 s), goals 3/3
+    FAIL electrical 13 of 14: nothing fails under the pending row ldpc_engine:electrical: remove the row
+    FAIL clocks 16 of 17: nothing fails under the pending row ldpc_engine:clocks: remove the row
+    OPEN rtl 5 of 6: 2,432 of 20,605 registers' next states differ from the RTL
+    figures: setup_slack_ns=0.005173 hold_slack_ns=0.00126 power_mw=138.43 cell_area_um2=19236 wire_length_um=1.1023e+06
+    SIGNOFF FAIL ldpc_engine (not signed off): 25 passed; failed: clocks, electrical; open: rtl
+
+Every item of electrical and clocks passed; both failed only on their pending rows, which are
+removed, so the same results give SIGNOFF OPEN on rtl, not PASS. The static drop read 2.10%
+on VDD and 2.17% on VSS. ``runs/signoff.csv`` is this run's ``--record``. The own checks that
+the target runs after the sign-off gave the figures above (utilization and clock skew fail).

@@ -318,6 +318,11 @@ Sign-off runs
      - gatesim
      - SIGNOFF PARTIAL, passed
      - 22 of 22
+   * - s13
+     - 9e08f6f, run f9 (``make signoff``, -j 10, --record)
+     - every check
+     - SIGNOFF FAIL: 25 passed; clocks and electrical failed only on their stale pending rows (removed); rtl open
+     - slack 36 of 36, routing 5 of 5, drc 3 of 3, lvs 7 of 7, ir 2 of 2 (2.10% / 2.17%); rtl 2,432 of 20,605 registers
 
 The regression g01 (``make regress`` at commit 5c1ca60) decoded
 the 102 cases of ``model/regress.py`` (both graphs, all 51 lifting sizes, four transport
