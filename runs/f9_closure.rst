@@ -198,3 +198,20 @@ Every item of electrical and clocks passed; both failed only on their pending ro
 removed, so the same results give SIGNOFF OPEN on rtl, not PASS. The static drop read 2.10%
 on VDD and 2.17% on VSS. ``runs/signoff.csv`` is this run's ``--record``. The own checks that
 the target runs after the sign-off gave the figures above (utilization and clock skew fail).
+
+Experiment t11: leaf clusters held to 30 um
+-------------------------------------------
+
+t11 ran f10's tree, repair and global route again from f10's placement, with the builder's
+register clusters held to 30 um (``-sink_clustering_max_diameter 30``, as the macro clusters
+already were), at 4 threads::
+
+    tree                skew 40.3 ps (25.2 ps without the first and last 1%), insertion 554.3 to 594.6 ps
+    repair              setup +8.9 ps SS, hold +13.4 ps SS, +8.1 ps FF
+    global route        skew 54.9 ps (36.8 ps without the 1% tails), insertion 564.9 to 619.9 ps
+                        setup -70.5 ps SS before repair, +1.1 ps after it; hold +18.7 ps SS, +7.3 ps FF
+
+The late leaf is gone and the skew at global route is back near f9's (50.7 ps). The setting is
+committed with this record (commit after 71a0462), so the next run, f11, is f10's commit with
+it: synthesis that keeps the state encodings, the synchronizer beside its second stage, and
+leaf clusters within 30 um, to be routed alone, extracted and signed off.

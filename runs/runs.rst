@@ -246,6 +246,15 @@ does not give that figure.
      - 0
      - \-
      - 115,991 cells; tree skew 36.5 ps, 112.7 ps at global route (one late leaf); rtl check 6 of 6 on its tree and global-route databases
+   * - t11
+     - f10's placement, leaf clusters within 30 um
+     - global route
+     - +1.1 after global-route repair (-70.5 before)
+     - 0
+     - +18.7 SS, +7.3 FF
+     - 0
+     - \-
+     - tree skew 40.3 ps; 54.9 ps at global route (f10 112.7, f9 50.7)
 
 Sign-off runs
 -------------

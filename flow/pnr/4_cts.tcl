@@ -212,10 +212,12 @@ global_connect
 # on the builder's separate tree for sinks with insertion delay, and the latency balancer pads
 # each of its branches to the register tree. Its leaf clusters are held to 8 sinks within
 # 30 um: unbounded, one BUFx8 leaf drove two SRAM clock pins at the north edge and two gates
-# 90 um south of them at a slew of 348 ps (run q).
+# 90 um south of them at a slew of 348 ps (run q). The registers' leaf clusters are held to
+# 30 um too: left to the builder, one BUFx8 leaf of f10 drove a register 44 um away, which read
+# 90 ps after the median at global route (skew 112.7 ps); held, the same placement read 54.9 ps (t11).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -clk_nets {clk_free engine_clk cfg_clk} \
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -clk_nets {clk_free engine_clk cfg_clk} \
   -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
   -repair_clock_nets
 

@@ -151,7 +151,9 @@ latest register, so the own skew check reads 88.4 ps (limit 80). Run f10 (commit
 takes both fixes to the cause, synthesis that keeps the state encodings and the synchronizer's
 first stage moved beside its second before the tree, and was built to global route only: the
 rtl check passes on its tree and global-route databases, and one late leaf of the decode core
-gives 112.7 ps of skew at global route, which the tree stage must mend before f10 is routed.
+gives 112.7 ps of skew at global route. Experiment t11 held the tree builder's register
+clusters to 30 um on f10's placement: 54.9 ps at global route, setup +1.1 ps and hold met after
+repair. That setting is committed; the next run routes and signs off f10's commit with it.
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit a5c0d75 in 1,256 s with
 HOME empty and THREADS=4: the bench, coverage and mutant checks of the sign-off, the flow to
