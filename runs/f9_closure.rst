@@ -212,6 +212,6 @@ already were), at 4 threads::
                         setup -70.5 ps SS before repair, +1.1 ps after it; hold +18.7 ps SS, +7.3 ps FF
 
 The late leaf is gone and the skew at global route is back near f9's (50.7 ps). The setting is
-committed with this record (commit after 71a0462), so the next run, f11, is f10's commit with
+committed together with this record, so the next run, f11, is f10's commit with
 it: synthesis that keeps the state encodings, the synchronizer beside its second stage, and
 leaf clusters within 30 um, to be routed alone, extracted and signed off.
