@@ -155,8 +155,8 @@ gives 112.7 ps of skew at global route. Experiment t11 held the tree builder's r
 clusters to 30 um on f10's placement: 54.9 ps at global route, setup +1.1 ps and hold met after
 repair. That setting is committed; the next run routes and signs off f10's commit with it.
 
-CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit a5c0d75 in 1,256 s with
-HOME empty and THREADS=4: the bench, coverage and mutant checks of the sign-off, the flow to
+CI (`.ci/run`, which runs `make ci`) passed on fresh clones of commit a5c0d75 in 1,256 s and
+of commit 71a0462 (synthesis with -nofsm) in 1,242 s, with HOME empty and THREADS=4: the bench, coverage and mutant checks of the sign-off, the flow to
 global placement, the early constraint check on the placed database and the floorplan check
 (13 of 13).
 
