@@ -197,7 +197,8 @@ were up to date, so it wrote the vectors and ran the sign-off and the own checks
 Every item of electrical and clocks passed; both failed only on their pending rows, which are
 removed, so the same results give SIGNOFF OPEN on rtl, not PASS. The static drop read 2.10%
 on VDD and 2.17% on VSS. ``runs/signoff.csv`` is this run's ``--record``. The own checks that
-the target runs after the sign-off gave the figures above (utilization and clock skew fail).
+the target runs after the sign-off gave the figures above (utilization and clock skew fail),
+and the target ended after 8,034 s with ``SIGN-OFF FAILED: signoff own-checks``.
 
 Experiment t11: leaf clusters held to 30 um
 -------------------------------------------
