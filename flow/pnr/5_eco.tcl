@@ -354,6 +354,22 @@ dict for {net over} $split_nets {
       lappend loads $iterm
     }
   }
+  # A register clock pin that is its net's only load has nothing to split off: in f11 the
+  # engine gate's enable register, moved beside the gate, sat 90 um from its leaf buffer at
+  # 78.6 ps at TT. It gets a clock buffer half way along the wire, which halves each wire.
+  if {$driver_term ne "" && [llength $loads] == 1 && [dict exists $clock_nets $net]} {
+    set load [lindex $loads 0]
+    lassign [pin_xy $driver_term] dx dy
+    lassign [pin_xy $load] lx ly
+    set x [expr {round(($dx + $lx) / 2.0)}]
+    set y [expr {round(($dy + $ly) / 2.0)}]
+    set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    puts $changes [list eco_split $net_name $clock_split_master $x $y [list $name]]
+    puts [format "ECO split %s: its only load %s behind a new %s half way, at (%.1f, %.1f) um" $net_name \
+      $name $clock_split_master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr split_count
+    continue
+  }
   if {$driver_term eq "" || [llength $loads] < 2} {
     puts "ECO split skipped on $net_name: [llength $loads] loads"
     continue
