@@ -108,19 +108,17 @@ Liberty models, as the earliest and latest arrival (``min_clock_tree_path`` and
      - Insertion from the ``clk`` pin (Liberty models)
      - Measured at the registers
    * - SS
-     - 412.6 ps earliest, 520.2 ps latest (run f9, not signed off)
-     - 505.2 to 593.7 ps over 20,537 registers (mean 536.9 ps), 505.7 to 558.8 ps at the SRAM
-       clock pins (estimate), with extracted parasitics and the 5% derate (run f9)
+     - 416.5 ps earliest, 496.3 ps latest (run f11, not signed off)
+     - 509.3 to 571.8 ps over 20,533 registers (mean 538.1 ps), 506.6 to 558.7 ps at the SRAM
+       clock pins (estimate), with extracted parasitics and the 5% derate (run f11)
    * - FF
-     - 247.6 ps earliest, 327.7 ps latest (run f9, not signed off)
+     - 250.0 ps earliest, 316.2 ps latest (run f11, not signed off)
      - not measured
 
 The spread inside the block is specified at 80 ps, because the freeze broadcast has no room
-for more. Run f9 measured 88.4 ps at SS, which is open: its latest register is the core reset
-synchronizer's first stage, behind a clock buffer that the ECO stage added to mend that pin's
-clock slew; run f8, the same tree without that buffer, measured 63.8 ps. The models' figures
-come from OpenSTA without the derate; with it, the earliest and latest arrivals at SS are
-392.0 and 546.2 ps. The arrivals also moved by more than 100 ps between the tree stage
+for more. Run f11 measured 62.4 ps at SS (own check; the sign-off clocks check reads 61.9 ps).
+The models' figures come from OpenSTA without the derate; with it, the earliest and latest arrivals at SS are
+395.6 and 521.1 ps. The arrivals also moved by more than 100 ps between the tree stage
 (placement estimate) and the extracted final database in run f7, so the top balances against
 the final views only.
 
@@ -181,6 +179,11 @@ period is never shorter than 941 ps, and neither phase is shorter than half of t
 Timing is signed off at 941 ps at the slow corner (0.63 V, 100 C, 5% OCV), with hold at the
 slow and fast (0.77 V, 0 C) corners. A setting that lowers the rail below the slow corner's
 voltage is outside the delivered views and must be timed by the modem before it is used.
+
+The block's hold margin inside is small: +4.3 ps at FF and +19.4 ps at SS in sign-off s14 on
+run f11. Flat timing of a top with its blocks has been seen to read hold inside a block 4 to
+6 ps worse than the block alone, so the top should time the engines flat (both netlists, the
+block's SPEF for each copy) at FF before tape-out, and not rely on the models alone for hold.
 
 Register-port clock
 ~~~~~~~~~~~~~~~~~~~
@@ -248,16 +251,16 @@ table of the sign-off configuration. The top must feed each engine at least at t
    * - Figure
      - Value
    * - Static drop inside the block, from the feed points
-     - 2.10% on VDD and 2.17% on VSS at worst, against 3% per rail (sign-off s13 on run f9,
+     - 2.32% at worst, against 3% per rail (sign-off s14 on run f11,
        not signed off; estimate, with the specification's macro power)
    * - Power of one engine, TT, bench workload
-     - 138 mW as the drop analysis reads it, with the assumed SRAM power (estimate, sign-off
-       s13 on run f9)
+     - 134.7 mW as the drop analysis reads it, 84.6 mW of it the assumed SRAM power (estimate,
+       sign-off s14 on run f11)
    * - Standard-cell power, TT, four groups
-     - 74.3 mW at full load and 2.1 mW idle, with the engine clock stopped while idle
-       (extracted parasitics, own check on run f9)
+     - 69.1 mW at full load and 1.8 mW idle, with the engine clock stopped while idle
+       (extracted parasitics, own check on run f11)
    * - Four engines at full load
-     - 552 mW at TT (estimate, four times the figure above)
+     - 539 mW at TT (estimate, four times the figure above)
 
 The drops of the two levels add. The top must hold its own drop to the feed points within the
 modem's total less the block's 3%, with all four engines at full load.
@@ -467,16 +470,27 @@ Two checks hold the views to the database they come from:
   block's derate, and a section missing on either side fails the target.
   ``make compare-liberty-fails`` shows that it rejects a model without one setup arc.
 
-On run f9's final database (not signed off) ``make check-lef`` passed every item (outline,
+On run f11's final database (not signed off) ``make check-lef`` passed every item (outline,
 449 pins by name and kind, 447 signal pins by edge, layer and position, both supply nets on M8
 and M9, M1 to M7 blocked), and ``make compare-liberty`` compared 124 figures at SS and FF.
-Setup, hold and clock insertion in the models equal OpenSTA's without derate within 0.1 ps.
-Clock-to-output differs, because a model carries one arc per output, the latest, which the top
-also reads as the earliest: the early arrival in OpenSTA lies up to 169.0 ps below the model at
-SS and 106.3 ps at FF (both hd_valid), so the top's hold check against these outputs is that
-much optimistic. The late arcs are up to 13.9 ps longer than OpenSTA's at SS (pwr_target),
-except sb_ready's, which is 7.5 ps shorter at SS and 4.2 ps at FF; the cause of that shortfall
-was not traced, so the top should add 8 ps to sb_ready's late arc until it is. With the
-block's 5% derate, setup and hold at the inputs read up to 37.3 ps worse than the models
-(sb_valid at SS; scan_en, held constant in both modes, 146.7 ps). ``make check-lef-fails``
+Setup, hold and clock insertion in the models equal OpenSTA's without derate within 0.05 ps.
+Clock-to-output differs in two ways:
+
+- A model carries one arc per output, the latest, which the top also reads as the earliest.
+  The early arrival in OpenSTA lies up to 188.9 ps below the model at SS (hd_valid), so the
+  top's hold check against these outputs is that much optimistic; use the table's
+  ``output_early`` figures or flat timing for hold at the engine's outputs.
+- The late arcs differ from OpenSTA's arrival at 5 fF by -12.9 to +13.6 ps at SS and -5.9 to
+  +6.3 ps at FF. OpenSTA's ``write_timing_model`` sets the SDC's port loads and derates aside,
+  takes the arrival at the pin with the block's own output wire, and tables the output
+  driver's lumped-load delay around it, less that delay at the driver's own wire load. Read at
+  the top's load, the model therefore replaces the block's own output wire by the top's load
+  instead of adding it. Outputs whose driver carries less than 5 fF of its own wire read long
+  (pessimistic). hd_last (15.0 fF at its driver, -12.9 ps at SS, -5.9 ps at FF) and sb_ready
+  (17.9 fF, a driver 43.7 ps of wire from the pin, -9.0 ps and -4.3 ps) read short: the top
+  adds 13 ps to both late arcs at SS and 6 ps at FF. A port buffer at each pin would remove
+  the difference; the flow does not place one there yet.
+
+With the block's 5% derate, setup and hold at the inputs read up to 2.8 ps worse than the
+models, and the insertion spans 395.6 to 521.1 ps at SS. ``make check-lef-fails``
 and ``make compare-liberty-fails`` rejected their corrupted copies.

@@ -255,6 +255,15 @@ does not give that figure.
      - 0
      - \-
      - tree skew 40.3 ps; 54.9 ps at global route (f10 112.7, f9 50.7)
+   * - f11
+     - be40eb4 to detailed route, cbccf56 from the ECO stage (one-load clock pins)
+     - GDS (from an empty build)
+     - +7.4 after the ECO (-19.0 before); s14 slack 36 of 36
+     - 0
+     - +4.3 functional FF; s14 passes every hold item
+     - 0
+     - 0 router violations (3,192 s alone, 41.1 GB)
+     - 764 swaps, 4 splits; 55.46% utilization; skew 62.4 ps extracted; idle 2.6%
 
 Sign-off runs
 -------------
@@ -332,6 +341,16 @@ Sign-off runs
      - every check
      - SIGNOFF FAIL: 25 passed; clocks and electrical failed only on their stale pending rows (removed); rtl open
      - slack 36 of 36, routing 5 of 5, drc 3 of 3, lvs 7 of 7, ir 2 of 2 (2.10% / 2.17%); rtl 2,432 of 20,605 registers
+   * - s14
+     - cbccf56, run f11 (``make signoff``, -j 10, --record)
+     - every check
+     - SIGNOFF FAIL: 27 passed; rtl failed only on its stale pending row (removed); own checks: utilization 55.46%
+     - every item of every check passed; slack 36 of 36, clocks 16 of 16, ir 2.32%
+   * - s15
+     - cbccf56, run f11 (``--release``, -j 5)
+     - every check and the release bars
+     - SIGNOFF FAIL: 28 passed (record 21 of 21); rtl failed only on its stale pending row
+     - every item of every check passed
 
 The regression g01 (``make regress`` at commit 5c1ca60) decoded
 the 102 cases of ``model/regress.py`` (both graphs, all 51 lifting sizes, four transport
@@ -358,3 +377,5 @@ Records
   experiment x2.
 - ``f9_closure.rst``: f8 rebuilt from an empty build, the rtl check traced stage by stage
   (t10), the synchronizer's clock pin (t9), and the ECO stage's load splits.
+- ``f11_closure.rst``: f11 from an empty build, the engine gate enable's clock pin, where the
+  utilization goes, the models' output arcs traced, sign-off s14 and release run s15, views.

@@ -10,41 +10,43 @@ ASAP7 block at 1.0625 GHz (941 ps) with four 256x256 SRAMs for the code block's 
 
 ![layout](runs/layout.png)
 
-The picture is the final database of run f9 (cells in blue, SRAMs in yellow, pins in red), drawn by `make layout-image LAYOUT_STAGE=6_final`.
+The picture is the final database of run f11 (cells in blue, SRAMs in yellow, pins in red), drawn by `make layout-image LAYOUT_STAGE=6_final`.
 
 ## Targets and results
 
 Figures are measured, each on the run and commit named; `runs/runs.rst` has the runs. The
-block is **not signed off**: no run of `signoff` over the whole configuration has given SIGNOFF
-PASS yet, and the items still open are listed in `signoff/pending` and below. The latest full
-run, s13 (`make signoff` on run f9 at commit 9e08f6f, from a checkout whose build began empty),
-passed 25 checks, failed clocks and electrical only on their stale pending rows (now removed)
-and left rtl open; the own checks failed utilization (55.81%) and clock skew (88.4 ps).
+block is **not signed off**. Run f11 (commit be40eb4 to detailed route, cbccf56 from the ECO
+stage, from an empty build) is the best routed database. Its sign-off run s14 (`make signoff`
+in a clean checkout) and the release run s15 (`signoff run signoff/ldpc_engine.toml --release`)
+passed every item of every check and ended SIGNOFF FAIL only because the rtl check's pending
+row had nothing left under it; the row is removed in commit 5d043a0, and the two runs were
+started again on that commit (s16 and s17, see `runs/runs.rst`). The project's own checks pass
+but utilization, 55.46% against 53% within 2 points, which stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Iteration cycles, BG1 Z = 384, four groups | at most 4,750 | 4,362 (bench workload) | sign-off s02, 0626c4e | met |
 | Bit-exact to the model at every group setting | all runs | 11 of 11 bench runs; regression of 102 cases (408 code blocks, both graphs, all 51 sizes, G = 1 to 4), also on the RTL with the engine clock gate; bench 15 of 15 in sign-off | s01, e57af96; g01, 5c1ca60; s10, ca993f0 | met on RTL |
-| Mutants | 26 of 30, 14 of 20 | mutants 2 of 2; three survivors, each argued below; bench 15 of 15, coverage 3 of 3 | s13 on f9 (`make signoff`), RTL ca993f0 | met |
+| Mutants | 26 of 30, 14 of 20 | mutants 2 of 2 (28 of 30, 19 of 20); three survivors, each argued below; bench 15 of 15, coverage 3 of 3 | s14 on f11 (`make signoff`), RTL ca993f0 | met |
 | Setup at SS, 941 ps, after the tree | WNS at least 0 | +13.3 ps, TNS 0, after repair (hold +12.8 ps SS, +9.3 ps FF) | f8, ca993f0 | met before routing |
 | Setup at SS after global route | WNS at least 0 | +6.7 ps, TNS 0, after incremental repair (-65.2 ps before it); no overflow | f8, ca993f0 | met before detailed routing |
-| Setup and hold after detailed route, extracted | at least 0 | sign-off: slack 36 of 36, every setup and hold item in both modes at SS, TT and FF; flow's extraction: setup SS -40.6 ps before the ECO stage, +4.6 ps after its 769 threshold swaps and 3 load splits, hold +6.3 ps SS, +1.3 ps FF | s13 on f9, 9e08f6f | met |
+| Setup and hold after detailed route, extracted | at least 0 | sign-off: slack 36 of 36, setup +7.4 ps SS, +138.4 ps TT, +200.9 ps FF; hold +19.4 ps SS, +13.8 ps TT, +4.3 ps FF, both modes; flow's extraction: setup SS -19.0 ps before the ECO stage, +7.4 ps after its 764 threshold swaps and 4 load splits | s14 on f11, cbccf56 | met |
 | Hold at SS and FF after global route | at least 0 | +16.9 ps SS, +12.7 ps FF | f8, ca993f0 | met before detailed routing |
-| Core clock skew at the registers | at most 80 ps | 88.4 ps over 20,537 registers, insertion 505.2 to 593.7 ps, SS, extracted (own check); the latest is u_reset_sync.stage1 behind the clock buffer that f9's ECO added; f8 without that buffer: 63.8 ps; f10 (synchronizer moved at the tree) reads 112.7 ps at global route, one late leaf | f9, c2098e1; f10, 15f6f75 | open |
-| Cells | 116,000 planned (the frozen RTL), at most 1.5 times that in synthesis | 116,284 synthesised (RTL of ca993f0, register arrays mapped word by word; 116,569 for 026988a in f7); 128,971 in f7's final database | synthesis of f8, ca993f0 | met |
-| Utilization and outline | 53%, 1.2:1 | 52.98% at the floorplan; 55.81% in f9's final database (own check, limit 2 points: 19,236.4 um2 of cells; f7 55.40%); 335.016 x 279.180 um (1.2000:1) | f9, c2098e1 | utilization open, outline met |
+| Core clock skew at the registers | at most 80 ps | 62.4 ps over 20,533 registers, insertion 509.3 to 571.8 ps, SS, extracted (own check); the clocks check reads 61.9 ps. f9 read 88.4 ps behind its ECO clock buffer on the reset synchronizer; f11 moves that stage at the tree | f11, cbccf56 | met |
+| Cells | 116,000 planned (the frozen RTL), at most 1.5 times that in synthesis | 115,991 synthesised (RTL of ca993f0, state encodings kept); 129,389 in f11's final database | s14 on f11, cbccf56 | met |
+| Utilization and outline | 53%, 1.2:1 | 52.98% at the floorplan; 55.46% in f11's final database (own check, limit 2 points: 18,920.1 um2 of cells, of which 833.0 um2 clock gates with their clones and 458.6 um2 leaf delay stages; f9 55.81%); 335.016 x 279.180 um (1.2000:1) | f11, cbccf56 | utilization open, outline met |
 | Die area, fixed at RTL freeze | 93,500 to 93,560 um2 | 93,529.8 um2 (335.016 x 279.180 um) | f2, 51a046d | met |
-| SLVT share | at most 32% of cells | 5.30% of 133,005 cells in the final database (own check) | f9, c2098e1 | met |
-| Idle standard-cell power | at most 15% of full load at four groups | 2.9% (2.145 of 74.312 mW, TT, extracted, own check) with the engine clock gate; f7 without it: 34.1% | f9, c2098e1 | met |
-| Routing, DRC, LVS, antenna | clean | routing 5 of 5 (router 0 markers, also after the ECO's reroute); drc 3 of 3 on 191 of 952 windows (70,928 markers in 17 rules that the check does not judge); lvs 7 of 7 (metal traced to the cells' pins, the kit has no LVS deck); antenna N/A (the kit has no antenna rules) | s13 on f9, 9e08f6f | met |
-| Slew at every corner, both modes | at most 0.32 ns | electrical: every item passes (the check failed only on its stale pending row, now removed); the ECO stage split the two scan_en nets of f8's misses (f8: 2/3/6 pins over at SS/TT/FF) | s13 on f9, 9e08f6f | met |
-| Clock pin slew | at most 60 ps | clocks: every item passes (the check failed only on its stale pending row, now removed); u_reset_sync.stage1, 78.9 ps at TT in f8, is behind a clock buffer of its own from the ECO stage | s13 on f9, 9e08f6f | met |
-| Crossings bounded | every crossing path | crossings 6 of 6, constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3 | s13 on f9, 9e08f6f | met |
-| Final netlist against the RTL | every register | f9: gatesim 22 of 22, equiv 6 of 6, structure 7 of 7; rtl 5 of 6, 2,432 of 20,605 registers differ or stay unmatched. Traced: the check passes through global placement and fails from scan stitching on, on the recoded state machine; with the encodings kept (f10) it passes on the tree database | s13 on f9, 9e08f6f; f10, 15f6f75 | rtl open on f9, fix not yet routed |
-| Static IR drop, power grid, power | limits of the specification | ir 2 of 2 (worst static drop 2.10% on VDD, 2.17% on VSS, total power 138 mW as the drop analysis reads it, with the specification's SRAM power), grid 7 of 7, power 4 of 4; SRAM power is the specification's assumption, so power and drop are estimates | s13 on f9, 9e08f6f | met |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from f9's final database (not signed off); check-lef 10 of 10; compare-liberty 124 figures: setup, hold and insertion within 0.1 ps, early outputs up to 169.0 ps below the models' single late arc, late outputs up to 7.5 ps short (sb_ready, not traced) | f9, 9e08f6f | built; differences recorded in doc/integration.rst |
-| Scan, eight balanced chains | shift through every chain | 8 chains of 2,577 to 2,578 flops shift a pattern through the final netlist, 1 lockup latch (own check) | f9, c2098e1 | met |
-| Four-state reset check | no unknown control output | pass (own check) | f9, c2098e1 | met |
+| SLVT share | at most 32% of cells | 5.01% of 129,389 cells in the final database (own check) | f11, cbccf56 | met |
+| Idle standard-cell power | at most 15% of full load at four groups | 2.6% (1.814 of 69.114 mW, TT, extracted, own check) with the engine clock gate; f7 without it: 34.1% | f11, cbccf56 | met |
+| Routing, DRC, LVS, antenna | clean | routing 5 of 5 (router 0 markers, also after the ECO's reroute); drc 3 of 3 on 191 of 952 windows (71,433 markers in 15 rules that the check does not judge); lvs 7 of 7 (metal traced to the cells' pins, the kit has no LVS deck); antenna N/A (the kit has no antenna rules) | s14 on f11, cbccf56 | met |
+| Slew at every corner, both modes | at most 0.32 ns | electrical 13 of 13 | s14 on f11, cbccf56 | met |
+| Clock pin slew | at most 60 ps | clocks 16 of 16, clock slew 45.4 ps; the engine gate enable register's pin (78.6 ps at TT before the ECO) is behind a clock buffer half way along its wire | s14 on f11, cbccf56 | met |
+| Crossings bounded | every crossing path | crossings 6 of 6, constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3 | s14 on f11, cbccf56 | met |
+| Final netlist against the RTL | every register | rtl: every item passes (failed only on its stale pending row, now removed); gatesim 22 of 22, equiv 6 of 6, structure 7 of 7. Synthesis keeps the state encodings (f9's one-hot recoding broke the pairing after scan stitching) | s14 on f11, cbccf56 | met |
+| Static IR drop, power grid, power | limits of the specification | ir 2 of 2 (worst static drop 2.32%, 16.2 mV), grid 7 of 7, power 4 of 4 (134.7 mW, of which 84.6 mW the specification's SRAM power); SRAM power is the specification's assumption, so power and drop are estimates | s14 on f11, cbccf56 | met |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from f11's final database (not signed off); check-lef 10 of 10; compare-liberty 124 figures: setup, hold and insertion within 0.05 ps, late outputs -12.9 to +13.6 ps (cause traced: the model swaps the block's own output wire load for the table's), early outputs up to 188.9 ps below the single arc | f11, cbccf56 | built; differences recorded with cause in doc/integration.rst |
+| Scan, eight balanced chains | shift through every chain | 8 chains of 2,576 to 2,577 flops shift a pattern through the final netlist, 1 lockup latch (own check) | f11, cbccf56 | met |
+| Four-state reset check | no unknown control output | pass (own check) | f11, cbccf56 | met |
 
 Mutant survivors of s02. The bench now catches the second, and a run of the bench, mutant and
 coverage checks on commit dbb4e3f caught 28 of 30 and 19 of 20, with 97.9% of lines and 96.1%
@@ -155,10 +157,38 @@ gives 112.7 ps of skew at global route. Experiment t11 held the tree builder's r
 clusters to 30 um on f10's placement: 54.9 ps at global route, setup +1.1 ps and hold met after
 repair. That setting is committed; the next run routes and signs off f10's commit with it.
 
-CI (`.ci/run`, which runs `make ci`) passed on fresh clones of commit a5c0d75 in 1,256 s and
-of commit 71a0462 (synthesis with -nofsm) in 1,242 s, with HOME empty and THREADS=4: the bench, coverage and mutant checks of the sign-off, the flow to
+Run f11 (`runs/f11_closure.rst`) routed and signed off that commit from an empty build. The
+rtl check passes every item, the own skew check reads 62.4 ps, and the ECO stage now gives a
+register clock pin that is alone on its net a clock buffer half way along its wire (the engine
+gate's enable register read 78.6 ps at TT before it). Sign-off s14 and the release run s15
+passed every item of every check and failed only on the rtl check's stale pending row.
+Utilization is 55.46%: the clock gate clones and leaf delay stages that hold the skew take
+1,291.6 um2 and are the larger part of what the tree and repairs add; the record breaks the
+area down by stage.
+
+CI (`.ci/run`, which runs `make ci`) passed on fresh clones of commit a5c0d75 in 1,256 s,
+of commit 71a0462 (synthesis with -nofsm) in 1,242 s and of commit be40eb4 in 1,291 s, with HOME empty and THREADS=4: the bench, coverage and mutant checks of the sign-off, the flow to
 global placement, the early constraint check on the placed database and the floorplan check
 (13 of 13).
+
+## Release 1.0
+
+Release 1.0 is the hand-off of run f11's final database (flow commit cbccf56, records from
+commit 5d043a0 on). It is **not signed off**: utilization stays open at 55.46% (limit 55%),
+with its cause and three attempts (f6, x1, x2) in `signoff/pending` and the runs' records. Closed on f11:
+setup and hold at every corner in both modes, electrical slew, clock pin slew, clock skew,
+crossings and constraints, RTL against the final netlist, routing, DRC, LVS, static drop,
+idle power, scan and reset. The release run on f11 (s15) passed every check item and ended
+SIGNOFF FAIL on the rtl check's stale pending row; the runs on the corrected row are s16 and
+s17 in `runs/runs.rst`.
+
+To rebuild the views of this release from a clean checkout:
+
+    make final THREADS=8          # about 2 h 35 min alone; detailed routing needs about 41 GB
+    make views check-lef compare-liberty THREADS=4
+
+The views land in `build/views`; `doc/integration.rst` gives their figures and the limits of
+the Liberty models.
 
 ## Building
 
