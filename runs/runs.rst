@@ -351,6 +351,16 @@ Sign-off runs
      - every check and the release bars
      - SIGNOFF FAIL: 28 passed (record 21 of 21); rtl failed only on its stale pending row
      - every item of every check passed
+   * - s16
+     - 5d043a0, run f11 (``make signoff``, -j 10, --record)
+     - every check
+     - started at 10:29 UTC; not ended when this row was written
+     - \-
+   * - s17
+     - 5d043a0, run f11 (``--release``, -j 5)
+     - every check and the release bars
+     - started at 10:36 UTC; not ended when this row was written
+     - \-
 
 The regression g01 (``make regress`` at commit 5c1ca60) decoded
 the 102 cases of ``model/regress.py`` (both graphs, all 51 lifting sizes, four transport
