@@ -175,8 +175,13 @@ utilization, with idle power at 1.814 of 69.114 mW, 2.6%. ``make signoff`` ended
 ``SIGN-OFF FAILED: signoff own-checks``.
 
 The rtl row (and the own skew row) are removed in commit 5d043a0, and both runs were started
-again on that commit: s16 (``make signoff``) and s17 (``--release``); their outcome is in
-``runs/runs.rst``.
+again on that commit, side by side::
+
+    SIGNOFF PASS ldpc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   (s16, make signoff, 6,565 s)
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults           (s17, --release, 6,436 s)
+
+s16's own checks failed utilization (55.46%) and passed the rest, so ``make signoff`` ended
+``SIGN-OFF FAILED: own-checks``. ``runs/signoff.csv`` is s16's --record.
 
 Views from f11
 --------------

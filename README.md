@@ -14,14 +14,13 @@ The picture is the final database of run f11 (cells in blue, SRAMs in yellow, pi
 
 ## Targets and results
 
-Figures are measured, each on the run and commit named; `runs/runs.rst` has the runs. The
-block is **not signed off**. Run f11 (commit be40eb4 to detailed route, cbccf56 from the ECO
-stage, from an empty build) is the best routed database. Its sign-off run s14 (`make signoff`
-in a clean checkout) and the release run s15 (`signoff run signoff/ldpc_engine.toml --release`)
-passed every item of every check and ended SIGNOFF FAIL only because the rtl check's pending
-row had nothing left under it; the row is removed in commit 5d043a0, and the two runs were
-started again on that commit (s16 and s17, see `runs/runs.rst`). The project's own checks pass
-but utilization, 55.46% against 53% within 2 points, which stands in `signoff/pending`.
+Figures are measured, each on the run and commit named; `runs/runs.rst` has the runs. Run
+f11 (commit be40eb4 to detailed route, cbccf56 from the ECO stage, from an empty build) is
+**signed off by `signoff`**: s16 (`make signoff` in a clean checkout of 5d043a0, --record)
+printed `SIGNOFF PASS ldpc_engine: 28 passed`, and the release run s17 (`signoff run
+signoff/ldpc_engine.toml --release`) printed `SIGNOFF PASS ldpc_engine: 29 passed`. The
+project's own checks pass but utilization, 55.46% against 53% within 2 points, so `make
+signoff` still ends with `SIGN-OFF FAILED: own-checks`; that miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -174,13 +173,13 @@ global placement, the early constraint check on the placed database and the floo
 ## Release 1.0
 
 Release 1.0 is the hand-off of run f11's final database (flow commit cbccf56, records from
-commit 5d043a0 on). It is **not signed off**: utilization stays open at 55.46% (limit 55%),
+commit 5d043a0 on). Sign-off passes on it (s16 and the release run s17, both SIGNOFF PASS); the project's own
+utilization check stays open at 55.46% (limit 55%),
 with its cause and three attempts (f6, x1, x2) in `signoff/pending` and the runs' records. Closed on f11:
 setup and hold at every corner in both modes, electrical slew, clock pin slew, clock skew,
 crossings and constraints, RTL against the final netlist, routing, DRC, LVS, static drop,
-idle power, scan and reset. The release run on f11 (s15) passed every check item and ended
-SIGNOFF FAIL on the rtl check's stale pending row; the runs on the corrected row are s16 and
-s17 in `runs/runs.rst`.
+idle power, scan and reset. The first release run on f11 (s15) ended SIGNOFF FAIL only on the
+rtl check's stale pending row; with the row removed, s17 gave SIGNOFF PASS.
 
 To rebuild the views of this release from a clean checkout:
 
