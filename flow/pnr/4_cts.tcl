@@ -215,11 +215,13 @@ global_connect
 # 90 um south of them at a slew of 348 ps (run q). The registers' leaf clusters are held to
 # 30 um too: left to the builder, one BUFx8 leaf of f10 drove a register 44 um away, which read
 # 90 ps after the median at global route (skew 112.7 ps); held, the same placement read 54.9 ps (t11).
+# The builder's dummy loads are left out. The stages below balance the leaves, and in t12
+# the loads took 51.2 um2 and raised the leaf target by 8 ps.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_max_diameter 30 -clk_nets {clk_free engine_clk cfg_clk} \
   -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
-  -repair_clock_nets
+  -repair_clock_nets -dont_use_dummy_load
 
 detailed_placement
 
@@ -227,10 +229,13 @@ detailed_placement
 # The builder balances the gated branches only coarsely: after it, the mean arrival of the
 # leaf nets spread over 180 ps, with the Q FIFO octets and the lane groups, which sit behind
 # two gates, at the late end. Every leaf net whose sinks are all registers, SRAM clock pins
-# or dummy loads gets BUFx2 stages ahead of its driver until its mean arrival is within one
-# stage of the 98th percentile. A register or SRAM on a net that also feeds the tree gets
+# or dummy loads needs BUFx2 stages ahead of its driver until its mean arrival is within one
+# stage of the 98th percentile. A register or SRAM on a net that also feeds the tree needs
 # its stages ahead of its own clock pin. Three rounds, each from fresh arrivals, approach
 # the target from below.
+# Stages that every leaf below a tree cell needs are placed once, ahead of that cell, and
+# only the rest further down. Placed leaf by leaf, f11 had 6,265 stages in 2,418 chains,
+# most of them shared by every leaf of their branch.
 set_propagated_clock [all_clocks]
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set delay_step 22.0                      ;# ps, one stage at SS with its small load
@@ -370,6 +375,26 @@ for {set round 0} {$round < 2} {incr round} {
   puts "CTS trunks: $stages stages ahead of [llength $inputs] trunk drivers"
 }
 
+proc tree_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+# The input pin of the tree cell that drives the net of a pin, or "" at the clock port
+proc parent_pin {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set input [tree_input [$driver getInst]]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  return $input
+}
+proc stages_for {arrival} {
+  set stages [expr {int(($::leaf_target - $arrival) / $::delay_step)}]
+  return [expr {$stages < 1 ? 0 : $stages}]
+}
+
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   lassign [leaf_arrivals] nets pins
@@ -377,38 +402,72 @@ for {set round 0} {$round < 3} {incr round} {
     set means [lsort -real [lmap leaf $nets {lindex $leaf 1}]]
     set leaf_target [lindex $means [expr {int([llength $means] * 0.98)}]]
   }
-  set mixed {}
+
+  # Stages each leaf needs
+  set need [dict create]
+  set mixed [dict create]
   foreach leaf $nets {
     lassign $leaf net mean
-    set stages [expr {int(($leaf_target - $mean) / $delay_step)}]
     set driver [$net getFirstOutput]
-    if {$stages < 1 || $driver eq "NULL"} {
+    if {$driver eq "NULL"} {
       continue
     }
     if {![leaf_only $net]} {
-      lappend mixed $net
+      dict set mixed $net 1
       continue
     }
-    set inst [$driver getInst]
-    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-    set upstream [$input getNet]
-    $input disconnect
-    $input connect [delay_stages $upstream $stages {*}[$inst getLocation]]
+    dict set need [tree_input [$driver getInst]] [stages_for $mean]
   }
+  set register_pins [dict create]
   foreach entry $pins {
     lassign $entry iterm arrival
-    set net [$iterm getNet]
-    set stages [expr {int(($leaf_target - $arrival) / $delay_step)}]
-    if {$stages < 1 || $net ni $mixed} {
+    if {[dict exists $mixed [$iterm getNet]]} {
+      dict set need $iterm [stages_for $arrival]
+      dict set register_pins $iterm 1
+    }
+  }
+
+  # Fewest stages needed below each tree cell
+  set shared [dict create]
+  set parents [dict create]
+  dict for {pin stages} $need {
+    dict set shared $pin $stages
+    set child $pin
+    while {[set parent [parent_pin $child]] ne ""} {
+      dict set parents $child $parent
+      if {[dict exists $shared $parent] && [dict get $shared $parent] <= $stages} {
+        break
+      }
+      dict set shared $parent $stages
+      set child $parent
+    }
+  }
+
+  set placed 0
+  set sites 0
+  dict for {pin stages} $shared {
+    if {[dict exists $parents $pin]} {
+      incr stages -[dict get $shared [dict get $parents $pin]]
+    }
+    if {$stages < 1} {
       continue
     }
-    # The stages go to the pin, which for an SRAM lies up to 166 um from its origin, and
-    # an SRAM pin gets BUFx12 stages, because BUFx2 drives it at a 500 ps slew.
-    set master [expr {[[$iterm getInst] isBlock] ? $macro_driver : ""}]
-    $iterm disconnect
-    lassign [$iterm getAvgXY] found x y
-    $iterm connect [delay_stages $net $stages $x $y $master]
+    set upstream [$pin getNet]
+    $pin disconnect
+    if {[dict exists $register_pins $pin]} {
+      # The stages go to the pin, which for an SRAM lies up to 166 um from its origin, and
+      # an SRAM pin gets BUFx12 stages, because BUFx2 drives it at a 500 ps slew.
+      set master [expr {[[$pin getInst] isBlock] ? $macro_driver : ""}]
+      lassign [$pin getAvgXY] found x y
+      $pin connect [delay_stages $upstream $stages $x $y $master]
+    } else {
+      $pin connect [delay_stages $upstream $stages {*}[[$pin getInst] getLocation]]
+    }
+    incr placed $stages
+    incr sites
   }
+  set leaf_by_leaf [tcl::mathop::+ 0 {*}[dict values $need]]
+  puts "CTS balancing round $round: $placed stages at $sites tree pins, $leaf_by_leaf placed leaf by leaf"
 }
 puts [format "CTS %d delay stages toward a leaf arrival of %.1f ps" $delay_count $leaf_target]
 global_connect
@@ -457,6 +516,48 @@ proc u_path {items} {
     }
   }
   return [concat [lsort -real -decreasing -index 2 $west] [lsort -real -increasing -index 2 $east]]
+}
+
+# Leaves are visited in the order of the tree, siblings along a U path at each branch, so
+# that a hop between leaves mostly stays below one tree cell. Hops between branches that part
+# near the root took most of f11's 2,773 hold buffers on scan inputs.
+proc tree_path {net} {
+  set path [list $net]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set input [tree_input [$driver getInst]]
+    if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} {
+      break
+    }
+    set path [linsert $path 0 $net]
+  }
+  return $path
+}
+# Items are {path x y flops}, grouped by their net at each depth of the tree.
+proc tree_order {items depth} {
+  if {[llength $items] < 2} {
+    return $items
+  }
+  set branches [dict create]
+  foreach item $items {
+    dict lappend branches [lindex $item 0 $depth] $item
+  }
+  if {[dict size $branches] == 1} {
+    if {[lindex [dict keys $branches] 0] eq ""} {
+      return [u_path $items]
+    }
+    return [tree_order $items [expr {$depth + 1}]]
+  }
+  set points {}
+  dict for {branch members} $branches {
+    set x [tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]]
+    set y [tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]]
+    lappend points [list $members [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set result {}
+  foreach point [u_path $points] {
+    lappend result {*}[tree_order [lindex $point 0] [expr {$depth + 1}]]
+  }
+  return $result
 }
 
 proc lockup_on {net} {
@@ -538,11 +639,11 @@ for {set i 0} {$i < $scan_chains} {incr i} {
       set points [lmap inst $members {list $inst {*}[$inst getLocation]}]
       set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double([llength $points])}]
-      lappend groups [list [lmap point [u_path $points] {lindex $point 0}] $x $y]
+      lappend groups [list [tree_path $leaf] $x $y [lmap point [u_path $points] {lindex $point 0}]]
     }
     set order {}
-    foreach group [u_path $groups] {
-      lappend order {*}[lindex $group 0]
+    foreach group [tree_order $groups 0] {
+      lappend order {*}[lindex $group 3]
     }
     lappend order $last
 

@@ -36,6 +36,11 @@ switch $::env(CORRUPT_KIND) {
       }
     }
   }
+  area {
+    # a NAND2 under a hold buffer's name
+    set inst [odb::dbInst_create $block [$db findMaster NAND2x1_ASAP7_75t_R] hold999999]
+    puts "corrupted: [$inst getName] is a [[$inst getMaster] getName]"
+  }
   default {
     error "unknown corruption $::env(CORRUPT_KIND)"
   }
