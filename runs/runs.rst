@@ -264,6 +264,69 @@ does not give that figure.
      - 0
      - 0 router violations (3,192 s alone, 41.1 GB)
      - 764 swaps, 4 splits; 55.46% utilization; skew 62.4 ps extracted; idle 2.6%
+   * - e1
+     - f11's repaired tree
+     - power recovery (crashed, signal 11 in ``RecoverPower``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - e2
+     - f11's repaired tree, repair buffers stepped down by their output slack
+     - repair (dropped)
+     - -198.4 with the wire estimated again
+     - -151.4
+     - -28.4 FF
+     - \-
+     - \-
+     - 4,294 buffers smaller, 323 um2 less; 944 slew violations, whose repair added 1,748 buffers
+   * - t12
+     - f11's placement, shared padding, scan order by tree
+     - tree and repair
+     - +8.4 after repair
+     - 0
+     - +18.0 SS, +10.4 FF
+     - \-
+     - \-
+     - 2,044 delay stages, 1,794 hold buffers; skew 45.8 ps; 18,374.1 um2 (54.86%)
+   * - t13
+     - e1dbed1 on f11's placement (t12 without dummy loads)
+     - global route
+     - -14.1 after global-route repair (-101.0 before)
+     - -0.87
+     - +17.0 SS, +3.7 FF
+     - 0
+     - \-
+     - 1,833 delay stages, 2,724 hold buffers; skew 64.8 ps; 18,449.2 um2 (54.95%)
+   * - t14
+     - t13 with legalized rounds, rounding up, ICGx3 gates
+     - global route
+     - -0.2 after global-route repair
+     - 0
+     - +8.3 FF
+     - 0
+     - \-
+     - 3,165 delay stages; skew 82.6 ps at global route; 18,345.7 um2 after repair
+   * - t15
+     - t14 with every gate an ICGx5
+     - global route
+     - -29.4 after global-route repair
+     - -0.06
+     - -8.9 FF
+     - 0
+     - \-
+     - 2,935 delay stages; skew 65.6 ps; 18,372.4 um2 after repair
+   * - e4
+     - t15's repaired tree, power recovery with scan_en free
+     - repair (dropped)
+     - -417.5
+     - -1,324.9
+     - +11.4 FF
+     - \-
+     - \-
+     - 61 um2 less; with SS alone it crashed as e1
 
 Sign-off runs
 -------------
@@ -389,3 +452,5 @@ Records
   (t10), the synchronizer's clock pin (t9), and the ECO stage's load splits.
 - ``f11_closure.rst``: f11 from an empty build, the engine gate enable's clock pin, where the
   utilization goes, the models' output arcs traced, sign-off s14 and release run s15, views.
+- ``f12_tree_area.rst``: the area by stage of f11, shared leaf padding, the scan order by
+  tree and the experiments t12 to t15, e1, e2 and e4.

@@ -1,0 +1,109 @@
+Run f12: shared leaf padding and scan order by tree
+===================================================
+
+Release 1.0 (f11) ended at 55.46% utilization against the limit of 55%. We broke its area
+down by stage with ``make area`` and tried the ideas below on f11's placement, judging each
+at the tree and at global route before routing one of them as f12.
+
+Where f11's area goes
+---------------------
+
+``make area`` on f11's databases (cells with a signal pin, taps and fillers left out)::
+
+    class                  3_scan            4_cts         4_repair    5_route_global
+    registers              7513.8           7514.0           7514.0           7514.0
+    logic                  9114.8           8355.8           8357.3           8357.9
+    clock gates              31.5            833.0 (2597)     833.0            833.0
+    clock delay stages        0.0            458.6 (6265)     458.6            458.6
+    clock tree buffers        0.0            104.9 (561)      104.9            104.9
+    clock dummy loads         0.0             51.2 (137)       51.2             51.2
+    hold buffers              0.0              0.0            329.8 (3231)     395.6 (3877)
+    repair buffers            0.0           1099.0           1129.8           1171.1
+    port buffers              0.0             32.5             32.6             32.6
+    total                 16660.1          18449.1          18811.2          18918.9
+
+Placement takes out the synthesis buffers (logic falls by 757 um2) and adds its own repair
+buffers. The 55% limit leaves 18,498.4 um2 of cells beside the SRAMs, so f11 was 420.5 um2
+over at global route. Two findings decided the next steps:
+
+- The 6,265 delay stages sat in 2,418 chains, one per leaf, while most leaves below one tree
+  buffer needed the same two or three stages.
+- 2,773 of the 3,877 hold buffers at global route drive a scan input. The scan chains visit
+  the leaves along a U path by location, so many hops join leaves whose clock paths part near
+  the root, where 5% OCV on each side of 500 ps of insertion takes the hold margin.
+
+Changes
+-------
+
+- Shared padding. Each round still computes the stages every leaf net needs to reach the
+  98th percentile of the leaf arrivals. The smallest need below each tree cell is placed once
+  ahead of that cell, and only the rest further down.
+- Scan order by tree. Each chain visits its leaves in the order of the tree, siblings along
+  a U path at each branch, so that a hop mostly stays below one tree cell.
+- No dummy loads. The builder's 137 dummy loads (51.2 um2) are left out, since the stages
+  balance the leaves.
+
+Experiments
+-----------
+
+All start from f11's placement and run the tree, repair and global-route stages at 4 threads.
+Skew is at SS with placement parasitics at the tree and global-route parasitics after it, in
+brackets without the first and last 1% of the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Tree
+     - After repair
+     - Global route, repaired
+   * - f11
+     - release 1.0
+     - 6,265 stages, skew 38.1 (24.6) ps
+     - 18,811.2 um2, 3,231 hold buffers
+     - skew 54.9 ps, setup +1.1 ps, hold +7.3 ps FF, 18,918.9 um2 (55.46%)
+   * - t12
+     - shared padding, scan order by tree
+     - 2,044 stages, skew 45.8 (27.7) ps
+     - 18,374.1 um2, 1,794 hold buffers, setup +8.4 ps
+     - stopped
+   * - t13
+     - t12 without dummy loads (commit e1dbed1)
+     - 1,833 stages, skew 50.4 (31.5) ps, target 575.0 ps (t12 583.4)
+     - 18,289.0 um2, 1,617 hold buffers, setup +9.4 ps
+     - skew 64.8 (47.8) ps, setup -14.1 ps, hold +3.7 ps FF, 2,724 hold buffers,
+       18,449.2 um2 (54.95%), no overflow
+   * - t14
+     - t13, stages legalized between four rounds, the last two rounding up from 60% of a
+       stage, ICGx3 for the 1,588 gates of at most eight clock pins
+     - 3,165 stages, skew 43.1 (23.4) ps
+     - 18,345.7 um2
+     - skew 82.6 ps, the ICGx3 leaves up to 642.9 ps; setup -0.2 ps, hold +8.3 ps FF
+   * - t15
+     - t14 with every gate an ICGx5
+     - 2,935 stages, skew 42.4 (22.5) ps
+     - 18,372.4 um2
+     - skew 65.6 ps, setup -29.4 ps, hold -8.9 ps FF after repair
+
+The shared padding needs about a third of the stages. The scan order by tree takes 41% off the
+hold buffers on scan inputs (1,625 at t13's global route against 2,773). Rounding up and
+legalizing between rounds narrows the skew at the tree, but costs 1,100 stages and did not
+hold at global route. The ICGx3 saves 46 um2 and makes its leaves late on routed wires. We
+therefore routed t13 as f12.
+
+Two ways to recover area from repair buffers on paths with slack failed:
+
+- e1 and e4: ``repair_timing -recover_power 100`` crashed in ``rsz::RecoverPower`` (signal 11)
+  with scan_en held low, and with the SS corner alone. Run with scan_en free, it saved 61 um2
+  in 561 s and left setup at -417.5 ps at SS, because its paths then include scan_en's.
+- e2: stepping each repair buffer down while the slack at its output stays above 30 ps
+  changed 4,294 of 5,100 buffers and saved 323 um2. The slack read after each swap had lost
+  the net's estimated wire, so with the parasitics estimated again setup read -198.4 ps and
+  944 nets broke their slew limit. The slew repair then added 1,748 buffers, 217 um2 more than
+  before.
+
+What t13 leaves open at global route: the skew grows by 10 ps during the global-route repair
+(f11's did not move), and setup loses 24 ps between the repair's end (+10.0 ps) and the
+legalized, rerouted result. Both rise with the number of hold buffers inserted there (846,
+f11 540).
