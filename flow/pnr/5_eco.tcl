@@ -100,8 +100,10 @@ proc candidates {pins launch} {
     if {[regexp {^(clkbuf|clock_delay|delaybuf|clkload)} [get_full_name $inst]] || [regexp {^(ICG|DLL|fakeram)} $master]} {
       continue
     }
+    # The launching register is a candidate too: for setup where its hold slack can spare a
+    # faster flavour, for hold where its setup slack can spare a slower one (checked below).
     if {[regexp {^(SDF|DFF)} $master]
-        && !($launch && [llength $cells] == 0 && [get_property $pin slack_min] * 1e12 > $::hold_keep_launch)} {
+        && !([llength $cells] == 0 && (!$launch || [get_property $pin slack_min] > $::hold_keep_launch))} {
       continue
     }
     lappend cells [list $inst $pin]
@@ -147,7 +149,7 @@ for {set round 0} {$round < 8} {incr round} {
     foreach entry [candidates $pins 0] {
       lassign $entry inst pin
       set twin [twin $inst $slower]
-      if {$twin ne "" && [get_property $pin slack_max] * 1e12 > $hold_keep} {
+      if {$twin ne "" && [get_property $pin slack_max] > $hold_keep} {
         dict set chosen [get_full_name $inst] [list $inst $twin]
       }
     }
@@ -217,7 +219,7 @@ for {set round 0} {$round < 3} {incr round} {
       set master [get_property [get_lib_cells -of_objects $inst] name]
       set twin [twin $inst $faster]
       if {[regexp {^(clkbuf|clock_delay|delaybuf|clkload)} [get_full_name $inst]] || [regexp {^(ICG|DLL|fakeram|TIE)} $master]
-          || $twin eq "" || [get_property $driver slack_min] * 1e12 <= $hold_keep_launch} {
+          || $twin eq "" || [get_property $driver slack_min] <= $hold_keep_launch} {
         incr stuck
         slew_left $corner $name "driver [get_full_name $inst] ($master) kept"
         continue
@@ -288,10 +290,26 @@ foreach db_net [dict keys $split_nets] {
       set worst $slack
     }
   }
-  if {$worst ne "" && $worst * 1e12 < $split_setup_keep} {
-    puts [format "ECO split kept off %s: %.1f ps of setup slack at its loads" [$db_net getName] [expr {$worst * 1e12}]]
+  if {$worst ne "" && $worst < $split_setup_keep} {
+    puts [format "ECO split kept off %s: %.1f ps of setup slack at its loads" [$db_net getName] $worst]
     dict unset split_nets $db_net
   }
+}
+
+# A setup endpoint that no swap mends, on a net of at least four loads, is split off the same
+# way with the other failing loads of its net, since its wire then drives one buffer input: in
+# f12 the run register reached four of the data gate copies' enables over 75 ps of wire on a
+# net of 31 loads, with every cell of the path already SLVT.
+set setup_split_loads 4
+foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] < $setup_split_loads} {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  dict set split_nets $db_net [sta::sta_to_db_pin $pin] 1
+  puts [format "ECO setup split on %s: %s at %.1f ps" [$db_net getName] [get_full_name $pin] [get_property $path slack]]
 }
 unset_case_analysis [get_ports scan_en]
 
