@@ -63,6 +63,29 @@ if {$routed} {
   set parasitics "estimated from placement"
 }
 
+# CLOCK NETWORK
+# The clock gates, their copies, the tree buffers and the delay stages, each with the
+# switching of the clock net it drives. The clock pins' own power stays with the registers.
+set clock_cells {}
+foreach inst [get_cells *] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set output [$db_inst getFirstOutput]
+  if {[string match ICG* [[$db_inst getMaster] getName]]
+      || ($output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK")} {
+    lappend clock_cells $inst
+  }
+}
+if {[llength $clock_cells] == 0} {
+  cannot_run "no clock gate or clock buffer found"
+}
+proc clock_power {} {
+  set total 0.0
+  foreach inst $::clock_cells {
+    set total [expr {$total + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+  }
+  return $total
+}
+
 # POWER OF ONE WINDOW
 # Each line of an activity file names a pin and its transitions a second. Toggle coverage
 # gives no time spent high, so every pin is taken as high half the time. Standard-cell power
@@ -100,6 +123,9 @@ proc window_power {name path} {
   if {$share < $::annotated_floor_pct} {
     cannot_run [format "only %.1f%% of the pins have activity from the %s window" $share $name]
   }
+  set clock [clock_power]
+  puts [format "POWER %s: clock network %.3f mW in %d cells, %.1f%% of the standard cells" \
+    $name [expr {$clock * 1e3}] [llength $::clock_cells] [expr {$cells > 0 ? 100.0 * $clock / $cells : 0.0}]]
   return $cells
 }
 
