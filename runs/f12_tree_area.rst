@@ -107,3 +107,67 @@ What t13 leaves open at global route: the skew grows by 10 ps during the global-
 (f11's did not move), and setup loses 24 ps between the repair's end (+10.0 ps) and the
 legalized, rerouted result. Both rise with the number of hold buffers inserted there (846,
 f11 540).
+
+Routing f12
+-----------
+
+f12 is t13's global-route database routed in detail at 12 threads with nothing else on the
+machine: 3,543 s, 40.7 GB at peak, 36,355 markers after the first pass and 0 after the last
+(f11 37,948 and 0). On the flow's extraction::
+
+    after detailed route   setup WNS -32.3 ps, TNS -713.5 ps at SS; hold -2.7 ps SS, -8.6 ps FF
+
+The ECO stage of c41e278 swapped 983 cells and stopped at setup -15.9 ps and hold -4.4 ps
+at FF. What it left:
+
+- Setup: four enables of the data gate copies (``u_data_gate.u_icg_clone_55`` to ``_58``),
+  launched by ``u_ldpc_decoder.run``. The path crosses 14 buffers, all SLVT already, and its
+  last hop is 75.2 ps of wire on a net of 31 enables at a slew of 226 ps. The copies' clock
+  arrives at 408 ps, 150 ps before the launching register's, since they sit one gate and a
+  leaf above the registers.
+- Hold: a scan hop from ``app_bank[3].u_app_ram.read_done`` straight into the scan input of
+  ``u_write.lane_octets[7]``, -4.4 ps at FF, with no cell between to slow.
+
+While tracing them we found that the ECO scaled ``get_property`` slacks, which are in ps, by
+1e12, so its keeps of 20 and 30 ps held only the sign. Commit 6b788bd reads them in ps, lets a
+hold path slow its launching register where the register keeps 30 ps of setup slack, and
+splits a setup endpoint that no swap mends off its net behind a buffer near it. On f12's
+routed database it swapped 1,009 cells, reached hold +5.4 ps at FF, and split 23 of the 31
+enables of the run net behind a BUFx16f (the loads nearer the failing four than the driver),
+besides the slew and clock-pin splits of f11.
+
+After the ECO stage of 6b788bd (routed again around its three splits in 2,278 s at 12 threads,
+0 markers), the flow's extraction reads::
+
+    after the ECO          setup WNS -3.9 ps, TNS -5.4 ps at SS; hold +14.9 ps SS, +5.1 ps FF
+                           slew: 0 pins over the limit at SS and FF
+
+The four enables are mended by the split. What misses now is the other side of the scan
+hop. With the slacks read in ps, the setup rounds no longer make ``read_done`` fast, since its
+hop into ``lane_octets[7]`` has less than the 20 ps of hold slack they ask. ``read_done`` stays RVT, 150.1 ps from clock to output at a 178 ps
+slew, and misses setup into ``capture[253]`` by 3.9 ps and ``capture[240]`` by 1.5 ps. The
+f11 ECO, reading the slacks by their sign, made the same register SLVT and left the hop at
+-4.4 ps.
+
+The fix is a delay cell on that scan input alone, as a load split, so that the register may
+be fast. A first try gave every scan input within 25 ps of hold its own HB4 in the ECO
+session: 918 and then 841 more, about 180 um2, which the utilization cannot take, and the
+hold figure did not move in that session. It was not committed.
+
+Figures of f12's final database
+-------------------------------
+
+``make area`` and the own checks on ``6_final.odb``::
+
+    cells              18,450.0 um2, 54.95% (f11 18,920.1 um2, 55.46%)
+    clock gates        833.0 um2 (2,597)       delay stages   135.1 um2 (1,833; f11 6,265)
+    tree buffers       104.6 um2 (560)         dummy loads    0 (f11 137, 51.2 um2)
+    hold buffers       278.0 um2 (2,724; f11 3,877)
+    repair buffers     1,194.3 um2             ECO buffers    0.7 um2 (3)
+    skew               74.6 ps over 20,533 registers, insertion 500.3 to 574.9 ps at SS,
+                       extracted (f11 62.4 ps, 509.3 to 571.8 ps)
+    SLVT               5.00% of 123,848 cells
+    scan, reset        8 chains of 2,576 to 2,577 flops shift; no unknown control output
+
+The skew is 12 ps wider than f11's. The global-route repair widened it from 60.0 to 64.8 ps
+(f11's stayed at 54.9 ps), and detailed routing added the usual 8 to 10 ps.

@@ -327,6 +327,15 @@ does not give that figure.
      - \-
      - \-
      - 61 um2 less; with SS alone it crashed as e1
+   * - f12
+     - e1dbed1 to detailed route (t13's global route), 6b788bd from the ECO stage
+     - GDS
+     - -3.9 after the ECO (-32.3 before); read_done of APP bank 3, kept RVT by its scan hop
+     - -0.005
+     - +14.9 SS, +5.1 FF after the ECO
+     - 0
+     - 0 router violations (3,543 s alone, 40.7 GB)
+     - 1,009 swaps, 3 splits; 54.95% utilization; skew 74.6 ps extracted; 1,833 delay stages
 
 Sign-off runs
 -------------

@@ -181,9 +181,11 @@ crossings and constraints, RTL against the final netlist, routing, DRC, LVS, sta
 idle power, scan and reset. The first release run on f11 (s15) ended SIGNOFF FAIL only on the
 rtl check's stale pending row; with the row removed, s17 gave SIGNOFF PASS.
 
-To rebuild the views of this release from a clean checkout:
+Release 1.0 rebuilds from commit c41e278. A clean clone of that commit with an empty `build/`
+repeated every figure of f11 with:
 
-    make final THREADS=8          # about 2 h 35 min alone; detailed routing needs about 41 GB
+    git checkout c41e278
+    make signoff THREADS=8        # the flow alone takes about 3 h 12 min; detailed routing needs about 41 GB
     make views check-lef compare-liberty THREADS=4
 
 The views land in `build/views`; `doc/integration.rst` gives their figures and the limits of
