@@ -102,15 +102,46 @@ proc candidates {pins launch} {
     }
     # The launching register is a candidate too: for setup where its hold slack can spare a
     # faster flavour, for hold where its setup slack can spare a slower one (checked below).
-    if {[regexp {^(SDF|DFF)} $master]
-        && !([llength $cells] == 0 && (!$launch || [get_property $pin slack_min] > $::hold_keep_launch))} {
-      continue
+    set hops {}
+    if {[regexp {^(SDF|DFF)} $master]} {
+      if {[llength $cells] > 0} {
+        continue
+      }
+      if {$launch && [get_property $pin slack_min] <= $::hold_keep_launch} {
+        set hops [scan_hops_short $pin]
+        if {[llength $hops] == 0} {
+          continue
+        }
+      } elseif {!$launch && [dict exists $::scan_launch [get_full_name $inst]]} {
+        continue
+      }
     }
-    lappend cells [list $inst $pin]
+    lappend cells [list $inst $pin $hops]
   }
   return $cells
 }
 set hold_keep_launch 20.0                ;# ps of hold slack that a launching register must keep
+
+# A launching register whose hold slack is short only on scan hops, straight from its output
+# into the next flop's scan input, may still be made faster: each such scan input gets a delay
+# cell of its own, written as a load split. In f12, read_done of APP bank 3 launched a setup
+# path 3.9 ps short while its hop into lane_octets[7] kept it slow. The hold rounds then leave
+# the register alone, and the hold figures of this session still count those hops.
+set scan_hold_master HB4xp67_ASAP7_75t_R
+set scan_hops [dict create]
+set scan_launch [dict create]
+proc scan_hops_short {pin} {
+  set hops {}
+  foreach path [find_timing_paths -path_delay min -through $pin -group_path_count 50 -endpoint_path_count 1 \
+                  -slack_max $::hold_keep_launch] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint lib_pin_name] ne "SI"} {
+      return {}
+    }
+    lappend hops $endpoint
+  }
+  return $hops
+}
 set swaps [dict create]
 proc swap {inst twin} {
   replace_cell $inst [lindex [get_lib_cells */$twin] 0]
@@ -123,10 +154,17 @@ for {set round 0} {$round < 8} {incr round} {
   set chosen [dict create]
   foreach pins $outputs {
     foreach entry [candidates $pins 1] {
-      set inst [lindex $entry 0]
+      lassign $entry inst pin hops
       set twin [twin $inst $faster]
       if {$twin ne ""} {
         dict set chosen [get_full_name $inst] [list $inst $twin]
+        foreach hop $hops {
+          set iterm [sta::sta_to_db_pin $hop]
+          lassign [$iterm getAvgXY] found x y
+          dict set scan_hops [get_full_name $hop] [list [[$iterm getNet] getName] $x $y \
+            "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          dict set scan_launch [get_full_name $inst] 1
+        }
       }
     }
   }
@@ -453,6 +491,12 @@ puts "ECO $split_count nets split"
 set_case_analysis 0 [get_ports scan_en]
 puts [format "ECO after the slew swaps: setup WNS %.1f ps, hold WNS %.1f ps (functional mode)" [worst max] [worst min]]
 
+dict for {name hop} $scan_hops {
+  lassign $hop net_name x y load
+  puts $changes [list eco_split $net_name $scan_hold_master $x $y [list $load]]
+  puts "ECO scan hop $load: behind a new $scan_hold_master"
+}
+puts "ECO [dict size $scan_hops] scan inputs behind a delay cell, for [dict size $scan_launch] faster registers"
 dict for {name twin} $swaps {
   puts $changes [list eco_swap $name $twin]
 }

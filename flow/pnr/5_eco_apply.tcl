@@ -37,6 +37,8 @@ if {[llength $splits] > 0} {
   global_route -start_incremental
   set touched {}
   set added {}
+  # A scan input's delay cell is one of the HB cells, which the platform bars elsewhere.
+  unset_dont_use {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
   set count 0
   foreach split $splits {
     lassign $split net_name master x y pins
