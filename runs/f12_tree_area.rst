@@ -166,8 +166,27 @@ Figures of f12's final database
     repair buffers     1,194.3 um2             ECO buffers    0.7 um2 (3)
     skew               74.6 ps over 20,533 registers, insertion 500.3 to 574.9 ps at SS,
                        extracted (f11 62.4 ps, 509.3 to 571.8 ps)
+    power, TT          61.045 mW of standard cells at full load, 1.287 mW idle (2.1%);
+                       clock network 16.667 mW at full load in 4,991 cells
+                       (f11 69.114 mW, 1.814 mW, clock network 24.174 mW in 9,424 cells)
     SLVT               5.00% of 123,848 cells
     scan, reset        8 chains of 2,576 to 2,577 flops shift; no unknown control output
 
 The skew is 12 ps wider than f11's. The global-route repair widened it from 60.0 to 64.8 ps
 (f11's stayed at 54.9 ps), and detailed routing added the usual 8 to 10 ps.
+
+Scan hops in the ECO (decided, not yet applied)
+-----------------------------------------------
+
+The ECO stage after 6b788bd lets the setup rounds make a launching register faster when its
+hold slack is short only on scan hops, and gives each of those scan inputs an HB4 of its own
+as a load split. On f12's routed database it chose 999 swaps, five faster registers
+(``read_done`` of APP bank 3 among them) and five scan-input delay cells, besides the three
+splits of 6b788bd. Its own hold figure still counts the five hops (-4.4 ps at FF), since the
+cells are made by the apply session. Right after the first setup round the session read a
+setup WNS of -584.5 ps, which the next reading no longer showed; the cause was not traced.
+
+The apply session, routing again around eight splits, was stopped after 20 minutes: at 3
+threads beside the sign-off run it held 27 GB, and the machine had 5 GB left. So the effect of
+this change on f12 is not measured, and it must be applied and timed on f12's routed database
+before a full run uses it.

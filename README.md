@@ -170,6 +170,50 @@ of commit 71a0462 (synthesis with -nofsm) in 1,242 s and of commit be40eb4 in 1,
 global placement, the early constraint check on the placed database and the floorplan check
 (13 of 13).
 
+## Release 1.1, not yet declared
+
+Release 1.1 recovers the area that kept release 1.0 over the utilization limit, in the clock
+tree and the repair stages. Its run f12 meets utilization but misses setup by 3.9 ps, so it is
+not signed off and the release is not declared. `runs/f12_tree_area.rst` has the runs.
+
+What changed from 1.0:
+- The delay stages that balance the leaves are shared: the stages that every leaf below a
+  tree cell needs go once ahead of that cell (1,833 stages instead of 6,265).
+- The scan chains visit their leaves in the order of the tree, so that a shift hop mostly
+  stays below one tree cell (2,724 hold buffers at global route instead of 3,877).
+- The tree builder places no dummy loads (51.2 um2 in f11).
+- The ECO stage reads slacks in ps (it had scaled them by 1e12, so its 20 and 30 ps keeps held
+  only the sign), may slow a hold path's launching register, and splits a setup endpoint that
+  no swap mends off its net.
+- `make area` breaks the cell area down by class for each stage, and the idle power check
+  also gives the clock network's power.
+
+| Figure | Limit | f11 (release 1.0) | f12 | State of f12 |
+|---|---|---|---|---|
+| Utilization, final database (own check) | at most 55% | 55.46% (18,920.1 um2) | 54.95% (18,450.0 um2) | met |
+| Clock cells | | 2,597 gates 833.0 um2, 6,265 stages 458.6 um2, 561 buffers 104.9 um2, 137 dummy loads 51.2 um2 | 2,597 gates 833.0 um2, 1,833 stages 135.1 um2, 560 buffers 104.6 um2 | |
+| Hold buffers | | 3,877, 395.6 um2 | 2,724, 278.0 um2 | |
+| Skew, SS, extracted (own check) | at most 80 ps | 62.4 ps | 74.6 ps | met |
+| Insertion, SS, extracted | below 509 to 572 ps wanted | 509.3 to 571.8 ps | 500.3 to 574.9 ps | about the same |
+| Setup at SS after the ECO, flow's extraction | at least 0 | +7.4 ps | -3.9 ps (TNS -5.4 ps) | open |
+| Hold after the ECO, flow's extraction | at least 0 | +4.3 ps FF | +14.9 ps SS, +5.1 ps FF | met |
+| Standard-cell power, TT, extracted, bench workload (own check) | | 69.114 mW at full load, 1.814 mW idle (2.6%) | 61.045 mW at full load, 1.287 mW idle (2.1%) | met (idle at most 15%) |
+| Clock network power (gates, buffers and stages with their clock nets) | | 24.174 mW at full load (35.0%), 1.258 mW idle, 9,424 cells | 16.667 mW at full load (27.3%), 0.818 mW idle, 4,991 cells | |
+| SLVT share | at most 32% | 5.01% | 5.00% | met |
+| Routing | clean | 0 markers | 0 markers after the route and the ECO's reroute | met |
+
+The f11 column is from f11's final database (sign-off s14 and the own checks); f12's comes
+from its final database at commit 6b788bd (own checks and the flow's extraction). The setup
+miss is traced in the record: ``read_done`` of APP bank 3 launches both a setup-critical path
+and a scan hop short of hold, and the ECO now keeps it slow for the hop. A delay cell on that
+scan input alone, as a load split, is the fix still to be made.
+
+f12 rebuilds from a clean checkout of 6b788bd with `make signoff`. Commit 5220f05 changes the
+ECO stage once more (a scan input of its own delay cell where a fast register's hop is short
+of hold), which has been decided on f12's routed database but not yet applied and timed. Its tree, repair
+and global route ran at 4 threads, detailed routing and the ECO's reroute at 12 and the ECO's
+choice at 7, so a run at another thread count may differ in detail.
+
 ## Release 1.0
 
 Release 1.0 is the hand-off of run f11's final database (flow commit cbccf56, records from
@@ -209,6 +253,7 @@ as signed off.
 | `make place-global` | floorplan, power grid, scan flops and global placement |
 | `make place`, `make cts`, `make route`, `make final` | the remaining stages, one database each under `build/pnr` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make area` | cell area by class (registers, logic, clock gates, delay stages, tree buffers, hold, repair, port and ECO buffers) for each stage's database, against the utilization limit; `make area-fails` shows it refusing bad inputs |
 | `make signoff` | rebuilds everything, writes the model's vectors (PYTHON must have py3gpp) and runs the full sign-off and the project's own checks |
 | `make views` | the hand-off views under `build/views`: GDS, LEF abstract, Liberty at SS and FF (one session per corner), netlist, SPEF, SDC and pin order |
 
