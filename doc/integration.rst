@@ -122,6 +122,15 @@ The models' figures come from OpenSTA without the derate; with it, the earliest 
 (placement estimate) and the extracted final database in run f7, so the top balances against
 the final views only.
 
+The clock network of release 1.0 (run f11) has 9,424 cells: 2,597 clock gates and gate copies
+(833.0 um2), 6,265 BUFx2 delay stages (458.6 um2), 561 tree buffers (104.9 um2) and 137 dummy
+loads (51.2 um2). With the switching of the clock nets they drive, they take 24.2 mW of the
+block's 69.1 mW of standard-cell power at full load and 1.26 of 1.81 mW idle (TT, bench
+workload, extracted parasitics). The clock pins' own power is counted with the registers.
+Run f12, which is not released, has 4,991 clock cells with 1,833 delay stages and no dummy
+loads, 16.7 mW of 61.0 mW at full load, 0.82 mW idle, and an insertion of 500.3 to 574.9 ps
+at SS with 74.6 ps of skew.
+
 The port budgets in the block's constraints count from the mean arrival at the engine's
 registers, not from the ``clk`` pin. The top therefore drives each engine's ``clk`` pin
 earlier than the neighbouring registers (HARQ buffer, slot timer, power controller) by the
