@@ -190,3 +190,66 @@ The apply session, routing again around eight splits, was stopped after 20 minut
 threads beside the sign-off run it held 27 GB, and the machine had 5 GB left. So the effect of
 this change on f12 is not measured, and it must be applied and timed on f12's routed database
 before a full run uses it.
+
+Sign-off s18 on f12
+-------------------
+
+``signoff run signoff/ldpc_engine.toml -j 10 --record`` on f12's final database (commit
+6b788bd; the scan hop ECO of 5220f05 is not in it). The worst path of each mode and corner,
+from the run's timing reports (extracted parasitics, 5% OCV), with its three largest stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Slack
+     - Path
+     - Largest stages
+   * - func SS setup
+     - -3.9 ps
+     - ``app_bank[3].u_app_ram.read_done`` to ``u_ldpc_decoder.capture[253]``
+     - place31247 (BUFx6f) 150.7 ps, read_done clock to QN (SDFHx1, RVT) 150.1 ps, INVx2 72.2 ps
+   * - func SS hold
+     - +14.9 ps
+     - ``u_sequencer.queue[2][31]`` to ``queue[1][17]``
+     - leaf buffer (BUFx8) 122.2 ps, clock to QN 91.5 ps, delay stage 66.8 ps
+   * - func FF setup
+     - +207.1 ps
+     - ``hd_ready`` to ``u_hard_decision_unload.entry1[30]``
+     - clone32669 (BUFx4f) 71.6 ps, leaf buffer 52.0 ps, max_length32424 (BUFx16f) 35.1 ps
+   * - func FF hold
+     - +5.1 ps
+     - ``u_soft_bit_load.beat_word[29]`` to ``app_bank[0].u_app_ram.u_macro``
+     - leaf buffer 78.0 ps, clock to QN 40.1 ps, delay stage 38.4 ps
+   * - shift SS setup
+     - +2,282.7 ps
+     - ``scan_in[0]`` to ``u_cfg_port.request_wdata[23]``
+     - gate copy 47.5 ps, clk input 43.5 ps, scan input buffer 43.2 ps
+   * - shift SS hold
+     - +9.9 ps
+     - ``scan_in[2]`` to ``u_write.write_address[2]``
+     - delay stage 66.8 ps, clk input 43.5 ps, scan input buffer 42.8 ps
+   * - shift FF setup
+     - +2,343.5 ps
+     - ``u_cfg_port.request_wdata[31]`` to ``scan_lockup_0``
+     - clock to QN 36.0 ps, cfg_clk root buffer 21.2 ps, gate copy 20.8 ps
+   * - shift FF hold
+     - -7.2 ps
+     - ``scan_in[2]`` to ``u_write.write_address[2]``
+     - delay stage 49.6 ps, leaf buffer 26.3 ps, tree buffer 25.8 ps
+
+Besides the setup miss traced above, shift mode misses hold at FF on the first hop of chain 2:
+its flop sits behind a delay stage that the shared padding placed above its leaf, and the ECO
+stage times functional mode only, where the scan inputs are not timed. The global-route
+repair gives such hops delay cells against the placement estimate (``repair_scan_hold``), and
+the 15 ps it left there was not enough after extraction.
+
+Congestion at global route (t13, the same database): no overflow on any layer, M2 35.3%,
+M3 30.3%, M4 22.0%, M5 11.1%, M6 14.0%, M7 2.1% of the resources used. The layout of f12's
+final database is ``f12_layout.png``.
+
+s18 was stopped with the machine before it printed a verdict, so it recorded nothing; the
+worst paths above come from the timing reports it had written by then. With setup and shift
+hold missed, f12 is not signed off. The next full run carries both causes' remedies: the scan
+hop rule of the ECO stage, and a margin of 40 ps for the hops from the scan input ports at
+global route.

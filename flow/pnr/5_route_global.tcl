@@ -57,6 +57,11 @@ unset_dont_touch $port_nets
 # 20 ps short of hold at SS. Those hops are timed here too, with the same input delay.
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 puts "REPAIR [repair_scan_hold 15 -global_routing] delay cells on scan inputs"
+# The hop from a scan input port to its chain's first flop lost 22 ps from here to sign-off's
+# extraction in f12 (shift mode at FF, scan_in[2]: -7.2 ps, its capture clock behind a shared
+# delay stage), and the ECO stage times functional mode only, where these ports are false
+# paths: those hops get a margin of their own. Setup has 40% of the shift period there.
+puts "REPAIR [repair_scan_hold 40 -global_routing [get_ports {scan_in[*]}]] delay cells behind the scan input ports"
 set_false_path -from [get_ports {scan_in[*]}]
 set_dont_use $dont_use_cells
 # Hold buffers load nets that the slew repair above had already judged: slew is repaired again.

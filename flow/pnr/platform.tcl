@@ -108,13 +108,18 @@ proc write_stage {stage} {
 # Hold repair left scan hops short of their margin where the two flops sit on leaves up to
 # 100 ps apart at FF, each hop already behind one of its delay cells. Such a scan input gets
 # delay cells of its own, since the hop has slack to spare for setup.
-proc repair_scan_hold {margin {estimate -placement}} {
+# With a list of start points (the scan input ports), only hops from them are repaired.
+proc repair_scan_hold {margin {estimate -placement} {from {}}} {
   set count 0
+  set from_args {}
+  if {[llength $from] > 0} {
+    set from_args [list -from $from]
+  }
   for {set round 0} {$round < 3} {incr round} {
     set pins [dict create]
     foreach corner {ff ss} {
       foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 \
-                      -endpoint_path_count 1 -slack_max $margin] {
+                      -endpoint_path_count 1 -slack_max $margin {*}$from_args] {
         set pin [get_property $path endpoint]
         if {[get_property $pin lib_pin_name] ne "SI"} {
           continue
