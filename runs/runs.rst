@@ -433,6 +433,13 @@ Sign-off runs
      - every check and the release bars
      - SIGNOFF PASS: 29 passed (record included), 6,436 s
      - every item of every check passed; release bars met
+   * - s18
+     - 6b788bd, run f12 (-j 10, --record)
+     - every check
+     - no verdict: stopped with the machine after about 66 minutes; it recorded nothing
+     - lock, size, structure, design, bench, grid, placement, drc, power, lvs and corners had
+       passed; its timing reports read setup -3.9 ps at SS (func) and hold -7.2 ps at FF
+       (shift, ``scan_in[2]`` to its chain's first flop); see ``f12_tree_area.rst``
 
 The regression g01 (``make regress`` at commit 5c1ca60) decoded
 the 102 cases of ``model/regress.py`` (both graphs, all 51 lifting sizes, four transport

@@ -173,8 +173,10 @@ global placement, the early constraint check on the placed database and the floo
 ## Release 1.1, not yet declared
 
 Release 1.1 recovers the area that kept release 1.0 over the utilization limit, in the clock
-tree and the repair stages. Its run f12 meets utilization but misses setup by 3.9 ps, so it is
-not signed off and the release is not declared. `runs/f12_tree_area.rst` has the runs.
+tree and the repair stages. Its run f12 meets utilization but misses setup by 3.9 ps at SS, and
+sign-off s18's timing reports on it read hold 7.2 ps short at FF in shift mode on the hop from
+`scan_in[2]` to its chain's first flop; s18 was stopped before its verdict. So f12 is not signed
+off and the release is not declared. `runs/f12_tree_area.rst` has the runs.
 
 What changed from 1.0:
 - The delay stages that balance the leaves are shared: the stages that every leaf below a
