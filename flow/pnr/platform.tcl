@@ -147,3 +147,102 @@ proc repair_scan_hold {margin {estimate -placement} {from {}}} {
   return $count
 }
 set scan_hold_count 0
+
+# OUTPUT PORT BUFFERS
+# Every output port is driven by a buffer at its pin, so that the block's own wire to the pin
+# stays out of the clock-to-output arcs that the timing models give: in f11 sb_ready's driver
+# sat about 44 ps of wire from its pin, and hd_last's port buffer drove 11.5 ps of wire. A
+# buffer that alone drives its port's net is moved to the pin; any other driver gets a new
+# buffer at the pin. Constant and clock nets are left alone. The cells are placed at the core
+# point nearest to the pin, and the next detailed_placement legalizes them. This is done
+# ahead of the repairs, which then buffer the longer wire into each buffer (in t16, moving
+# them after the repairs left sb_ready's NOR2 driving that wire, 24.5 ps short of setup).
+# The names of the buffers are returned.
+proc place_output_buffers {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set core [$block getCoreArea]
+  set moved 0
+  set added 0
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [set net [$bterm getNet]] eq "NULL"
+        || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {[llength $drivers] != 1} {
+      error "output port [$bterm getName]: [llength $drivers] drivers"
+    }
+    set driver [[lindex $drivers 0] getInst]
+    set driver_master [[$driver getMaster] getName]
+    if {[string match TIE* $driver_master]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    if {$loads == 0 && [llength [$net getBTerms]] == 1 && [string match BUF* $driver_master]} {
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+      lappend buffers [$driver getName]
+      incr moved
+      continue
+    }
+    set name "port_buffer_$::port_buffer_count"
+    incr ::port_buffer_count
+    set buffer [odb::dbInst_create $block $master $name]
+    set pin_net [odb::dbNet_create $block ${name}_y]
+    $bterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $name
+    incr added
+  }
+  puts "PORTS $moved output buffers moved to their pins, $added new buffers at the pins"
+  return $buffers
+}
+set port_buffer_count 0
+
+# The distance from each output port's pin to its driver, in um, at most as far as `limit`.
+proc report_output_drivers {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far 0
+  set worst 0.0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [set net [$bterm getNet]] eq "NULL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] || [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set cell [[$iterm getInst] getBBox]
+      set distance [expr {(abs(([$cell xMin] + [$cell xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2)
+                          + abs(([$cell yMin] + [$cell yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+      set worst [expr {max($worst, $distance)}]
+      if {$distance > $limit} {
+        incr far
+        puts [format "PORTS %s driven by %s %.1f um from its pin" [$bterm getName] [[$iterm getInst] getName] $distance]
+      }
+    }
+  }
+  puts [format "PORTS %d output drivers farther than %.1f um from their pins, farthest %.1f um" $far $limit $worst]
+}
