@@ -336,34 +336,6 @@ does not give that figure.
      - 0
      - 0 router violations (3,543 s alone, 40.7 GB)
      - 1,009 swaps, 3 splits; 54.95% utilization; skew 74.6 ps extracted; 1,833 delay stages
-   * - t16a
-     - f13's tree, every output port's buffer moved to its pin after the repairs
-     - repair
-     - -24.5 after repair (sb_ready: its NOR2 now drove the wire to the pin, 206 ps)
-     - -0.02
-     - +14.9 SS, +10.1 FF
-     - \-
-     - \-
-     - dropped: the move goes ahead of the repairs
-   * - t16b
-     - t16a with the move ahead of the repairs and the buffers held dont_touch
-     - repair (stopped)
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - repair_design stopped with RSZ-3006 (no buffer can go in front of a held cell)
-   * - t16
-     - t16b without dont_touch
-     - repair
-     - +9.4 after repair (f13: +9.4)
-     - 0
-     - +14.9 SS, +10.1 FF (f13 the same)
-     - \-
-     - \-
-     - 85 port buffers moved, 81 within 5 um of their pins after legalization, scan_out[1] and [6]
-       15.4 and 16.4 um; 18,289.3 um2 against f13's 18,289.0 (3 repair buffers more); not routed
 
 Sign-off runs
 -------------

@@ -8,13 +8,6 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_slacks "after the tree"
 
-# OUTPUT PORTS
-# Each output port's buffer goes to its pin, ahead of the repairs. Held as dont_touch, it
-# stopped repair_design (RSZ-3006, no buffer could go in front of it); the distances are
-# reported after the repairs instead.
-place_output_buffers BUFx4_ASAP7_75t_R
-estimate_parasitics -placement
-
 # SLEW
 # The tree moved the flops' clock pins and added loads on the gates' enables, so slew and
 # capacitance are repaired again, with a margin that the routed parasitics can use up.
@@ -46,7 +39,6 @@ repair_design -slew_margin 20 -cap_margin 10
 unset_dont_touch $lockup_latches
 detailed_placement
 check_placement -verbose
-report_output_drivers 5.0
 
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $::env(PNR_DIR)/4_repair.skew.rpt
