@@ -1,0 +1,117 @@
+f13: the release 1.1 candidate from an empty build
+===================================================
+
+Run f13 is ``make signoff THREADS=8`` in a clean clone of commit 4629878 with an empty
+``build/`` (SIGNOFF_CONFIG with ``-j 10 --record``, as s16). It is f12's flow (shared leaf
+padding, scan order by tree, the ECO's slack in ps and its scan hop rule of 5220f05) with one
+change: the hops from the scan input ports get 40 ps of hold margin at global route, since
+sign-off s18 read the hop from ``scan_in[2]`` 7.2 ps short at FF in shift mode on f12.
+
+Stages to detailed routing
+--------------------------
+
+Every stage to global route repeated t13's figures (t13 is the global route that f12 was
+routed from), apart from the four delay cells behind the scan input ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time at 8 threads
+     - Figures (flow logs, SS unless named)
+   * - tree (4_cts)
+     - 291 s
+     - 1,833 delay stages in three balancing rounds (856, 685, 287 stages); 20,543 sinks,
+       insertion 541.7 to 592.1 ps, skew 50.4 ps (placement estimate)
+   * - repair (4_repair)
+     - 611 s
+     - setup +9.4 ps, hold +14.9 ps SS, +10.1 ps FF
+   * - global route (5_route_global)
+     - 1,314 s
+     - before repair: setup -101.0 ps, hold -3.0 ps FF; after: setup -14.1 ps (TNS -865.5 ps),
+       hold +17.0 ps SS, +3.7 ps FF; skew 64.8 ps, insertion 553.7 to 618.4 ps; 4 delay
+       cells behind the scan input ports; no overflow on any layer (M2 35.27%, M3 30.26%,
+       M4 21.99%, M5 11.10%, M6 14.01%, M7 2.06% of the resources used)
+   * - detailed route (5_route)
+     - 4,559 s
+     - 0 violations; flow extraction setup -31.9 ps (TNS -796.3 ps), hold -4.6 ps SS, -8.6 ps FF
+
+Cell area by class (``make area``, um2 with cell counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 3_scan
+     - 4_cts
+     - 4_repair
+     - 5_route_global
+   * - registers
+     - 7,513.8 (20,614)
+     - 7,514.0 (20,615)
+     - 7,514.0 (20,615)
+     - 7,514.0 (20,615)
+   * - logic
+     - 9,114.8 (95,257)
+     - 8,355.8 (84,559)
+     - 8,356.9 (84,559)
+     - 8,357.5 (84,559)
+   * - clock gates with copies
+     - 31.5 (120)
+     - 833.0 (2,597)
+     - 833.0 (2,597)
+     - 833.0 (2,597)
+   * - clock delay stages
+     - 0
+     - 135.1 (1,833)
+     - 135.1 (1,833)
+     - 135.1 (1,833)
+   * - clock tree buffers
+     - 0
+     - 104.6 (560)
+     - 104.6 (560)
+     - 104.6 (560)
+   * - hold buffers
+     - 0
+     - 0
+     - 165.0 (1,617)
+     - 278.3 (2,728)
+   * - repair buffers
+     - 0
+     - 1,099.0 (9,868)
+     - 1,147.7 (10,270)
+     - 1,194.3 (10,513)
+   * - port buffers
+     - 0
+     - 32.5 (444)
+     - 32.7 (444)
+     - 32.7 (444)
+   * - total
+     - 16,660.1 (52.98%)
+     - 18,074.1 (54.53%)
+     - 18,289.0 (54.77%)
+     - 18,449.5 (54.95%)
+
+The ECO stage
+-------------
+
+The ECO's choice (``5_eco.tcl`` on the extracted route) was the same in both sessions that
+made it: 1,135 threshold swaps (1,100 in its first setup round, 31 slower cells for hold), 4
+load splits (two slew nets, the data gate copies' enable net of 31 loads, and the engine
+gate's enable register's clock pin) and 5 scan inputs behind an HB4xp67 for the 5 launching
+registers made faster. On the same parasitics this left setup -15.6 ps at SS (TNS -58.2 ps,
+the four data gate copies' enables that the split then moves) and hold -0.9 ps at FF (one
+endpoint). Between its first setup round and its hold round the session read setup WNS
+-583.6 ps; the hold round's 31 slower cells brought it back to -15.6 ps. That reading was not
+traced: no path report was written at that point.
+
+The first apply session (``5_eco_apply.tcl`` of 4629878) stopped 7 minutes into detailed
+routing with DRT-1231: the scan input of ``u_sequencer.queue[4][0]``, 18 um from the nearest
+new buffer and on a net that the ECO did not touch, had no access point. ``make signoff``
+then ran the sign-off without a final database (every layout check ended in error, SIGNOFF
+FAIL, sign-off s19) and its own checks started the ECO stage again; that run was stopped.
+This is the router trap that the sign-off's notes on closing describe: commit 44d1313 makes
+the apply destroy the wires of each net that the router names so and route again, at most
+three times. ``make signoff`` with the same arguments then ran again in the same checkout,
+fast-forwarded to 44d1313, whose flow differs from 4629878 only in that script, so that only
+the ECO stage and what follows were made again.
