@@ -336,6 +336,46 @@ does not give that figure.
      - 0
      - 0 router violations (3,543 s alone, 40.7 GB)
      - 1,009 swaps, 3 splits; 54.95% utilization; skew 74.6 ps extracted; 1,833 delay stages
+   * - f13
+     - 4629878 from an empty build to detailed route (``make signoff THREADS=8``), 44d1313 from
+       the ECO stage
+     - detailed route; the ECO apply (see f13_release_candidate.rst)
+     - -14.1 after global-route repair; -31.9 after detailed route; -15.6 after the ECO's swaps
+       on the same parasitics
+     - -0.80 after detailed route
+     - +17.0 SS, +3.7 FF at global route; -8.6 FF after detailed route, -0.9 FF after the swaps
+     - 0
+     - 0 router violations (4,559 s at 8 threads); the first ECO apply stopped on DRT-1231
+     - 18,449.5 um2 (54.95%) at global route; 1,833 delay stages, 2,728 hold buffers
+   * - t16a
+     - f13's tree, every output port's buffer moved to its pin after the repairs
+     - repair
+     - -24.5 after repair (sb_ready: its NOR2 now drove the wire to the pin, 206 ps)
+     - -0.02
+     - +14.9 SS, +10.1 FF
+     - \-
+     - \-
+     - dropped: the move goes ahead of the repairs
+   * - t16b
+     - t16a with the move ahead of the repairs and the buffers held dont_touch
+     - repair (stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_design stopped with RSZ-3006 (no buffer can go in front of a held cell)
+   * - t16
+     - t16b without dont_touch
+     - repair
+     - +9.4 after repair (f13: +9.4)
+     - 0
+     - +14.9 SS, +10.1 FF (f13 the same)
+     - \-
+     - \-
+     - 85 port buffers moved, 81 within 5 um of their pins after legalization, scan_out[1] and [6]
+       15.4 and 16.4 um; 18,289.3 um2 against f13's 18,289.0 (3 repair buffers more); not
+       routed, so taken out of the flow again (commit 91acbdb) until a run routes it
 
 Sign-off runs
 -------------
@@ -440,6 +480,13 @@ Sign-off runs
      - lock, size, structure, design, bench, grid, placement, drc, power, lvs and corners had
        passed; its timing reports read setup -3.9 ps at SS (func) and hold -7.2 ps at FF
        (shift, ``scan_in[2]`` to its chain's first flop); see ``f12_tree_area.rst``
+   * - s19
+     - 4629878, run f13 (``make signoff``, -j 10, --record)
+     - every check
+     - SIGNOFF FAIL: the ECO apply had stopped, so there was no final database and every
+       check that reads it ended in error
+     - design 14 of 14, size 2 of 2, bench 15 of 15, coverage 3 of 3, mutants 2 of 2 (the same
+       three survivors); its 7 figures in runs/signoff.csv of that checkout were not kept
 
 The regression g01 (``make regress`` at commit 5c1ca60) decoded
 the 102 cases of ``model/regress.py`` (both graphs, all 51 lifting sizes, four transport
