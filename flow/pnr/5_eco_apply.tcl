@@ -98,7 +98,8 @@ if {[llength $splits] > 0} {
   # from the nearest new buffer. The wires of each such pin's net are destroyed as well, and the
   # route runs again, at most three times; any other error stops the stage.
   for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {tee -variable route_log {detailed_route -output_drc $::env(PNR_DIR)/5_eco.drc.rpt -verbose 1}} err]
+    # tee runs its command as a list of words, with no substitution of its own.
+    set failed [catch {tee -variable route_log [list detailed_route -output_drc $::env(PNR_DIR)/5_eco.drc.rpt -verbose 1]} err]
     if {!$failed} {
       break
     }
