@@ -115,3 +115,20 @@ the apply destroy the wires of each net that the router names so and route again
 three times. ``make signoff`` with the same arguments then ran again in the same checkout,
 fast-forwarded to 44d1313, whose flow differs from 4629878 only in that script, so that only
 the ECO stage and what follows were made again.
+
+The second apply session (44d1313, run again by hand at ea3909c, whose only change is the
+route report's path inside the retry) routed past that pin once its net's wires were
+destroyed, but kept 93 markers from its fourth iteration to its sixtieth. ``make signoff`` had
+been stopped by then. ``scripts/drc_markers.tcl`` groups them: 35 are between a net that the
+ECO routed again (the split nets ``net34462``, ``net32195``, ``net29985``, ``net32425`` and
+their new halves, and the scan hop net ``_011195_``) and a net next to it, mostly shorts and
+end-of-line keep-outs on M2 and M3 beside the data gate copies along the south edge; the rest
+are M1 and M2 spacings between clock tree nets (``cfg_clk`` and its first levels, the
+``engine_clk`` and ``clk_free`` trunks) and the supply rails at BUFx12 outputs, on nets that
+the ECO did not touch and that the route of 5_route had left clean. The router does not rip up
+nets that it was not asked to route, so neither kind can clear.
+
+On that database the session's extraction read setup +4.9 ps at SS (TNS 0) and hold +14.6 ps
+at SS and +5.1 ps at FF, with no pin over its slew limit at either corner: the ECO's changes
+meet timing in functional mode, and only the route's markers stand between f13 and its final
+stage.

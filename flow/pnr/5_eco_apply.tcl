@@ -93,33 +93,7 @@ if {[llength $splits] > 0} {
     }
   }
   global_route -end_incremental
-  # The router may stop on a pin of a net that the ECO did not touch (DRT-1231, no access
-  # point): in f13 it stopped seven minutes in on the scan input of a sequencer queue flop 18 um
-  # from the nearest new buffer. The wires of each such pin's net are destroyed as well, and the
-  # route runs again, at most three times; any other error stops the stage.
-  for {set attempt 1} {1} {incr attempt} {
-    # tee runs its command as a list of words, with no substitution of its own.
-    set failed [catch {tee -variable route_log [list detailed_route -output_drc $::env(PNR_DIR)/5_eco.drc.rpt -verbose 1]} err]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$err ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 3} {
-      error "ECO: detailed routing failed ($err) in attempt $attempt"
-    }
-    foreach {match name} $pins {
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"
-          || [set net [$iterm getNet]] eq "NULL"} {
-        error "ECO: no net at the pin $name that the router named"
-      }
-      if {[set wire [$net getWire]] ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "ECO route attempt $attempt stopped at $name (DRT-1231): the wires of [$net getName] destroyed"
-    }
-  }
+  eco_route_clean $::env(PNR_DIR)/5_eco.drc.rpt
   puts "ECO [llength $splits] nets split and routed again"
 }
 write_stage 5_eco
