@@ -119,13 +119,14 @@ the ECO stage and what follows were made again.
 The second apply session (44d1313, run again by hand at ea3909c, whose only change is the
 route report's path inside the retry) routed past that pin once its net's wires were
 destroyed, but kept 93 markers from its fourth iteration to its sixtieth. ``make signoff`` had
-been stopped by then. ``scripts/drc_markers.tcl`` groups them: 35 are between a net that the
-ECO routed again (the split nets ``net34462``, ``net32195``, ``net29985``, ``net32425`` and
-their new halves, and the scan hop net ``_011195_``) and a net next to it, mostly shorts and
-end-of-line keep-outs on M2 and M3 beside the data gate copies along the south edge; the rest
-are M1 and M2 spacings between clock tree nets (``cfg_clk`` and its first levels, the
-``engine_clk`` and ``clk_free`` trunks) and the supply rails at BUFx12 outputs, on nets that
-the ECO did not touch and that the route of 5_route had left clean. The router does not rip up
+been stopped by then. ``scripts/drc_markers.tcl`` groups them (33 shorts, 33 end-of-line
+keep-outs, 22 metal spacings, 5 cut rules): 74 are between a net that the ECO routed again
+(the split nets ``net34462``, ``net32195``, ``net29985``, ``net32425`` and their new halves,
+and the scan hop nets ``_011195_`` and ``_002462_``) and a net next to it, many beside the data
+gate copies along the south edge; 17 are M1 and M2 spacings between clock tree nets
+(``cfg_clk`` and its first levels, the ``engine_clk`` and ``clk_free`` trunks) and the supply
+rails at BUFx12 outputs, and 2 between ``clock_delay_46`` and its leaf net, on nets that the
+ECO did not touch and that the route of 5_route had left clean. The router does not rip up
 nets that it was not asked to route, so neither kind can clear.
 
 On that database the session's extraction read setup +4.9 ps at SS (TNS 0) and hold +14.6 ps
