@@ -173,10 +173,17 @@ global placement, the early constraint check on the placed database and the floo
 ## Release 1.1, not yet declared
 
 Release 1.1 recovers the area that kept release 1.0 over the utilization limit, in the clock
-tree and the repair stages. Its run f12 meets utilization but misses setup by 3.9 ps at SS, and
-sign-off s18's timing reports on it read hold 7.2 ps short at FF in shift mode on the hop from
-`scan_in[2]` to its chain's first flop; s18 was stopped before its verdict. So f12 is not signed
-off and the release is not declared. `runs/f12_tree_area.rst` has the runs.
+tree and the repair stages. It is not declared: no run of its flow has yet passed sign-off.
+Run f12 met utilization but missed setup by 3.9 ps at SS, and sign-off s18's timing reports
+on it read hold 7.2 ps short at FF in shift mode on the hop from `scan_in[2]` to its chain's
+first flop (s18 was stopped before its verdict). Run f13, `make signoff THREADS=8` in a clean
+clone of commit 4629878 with an empty build, repeated t13's tree and global route (54.95% at
+global route, no overflow) and routed with 0 violations, but its ECO stage's route stopped:
+first on a pin without an access point (DRT-1231), then, once the apply routed past it, with
+93 markers that 60 router iterations did not clear. On that unfinished database the ECO's
+extraction read setup +4.9 ps at SS and hold +5.1 ps at FF. The ECO route now routes the
+named nets again in both cases; `runs/f13_release_candidate.rst` has the run, and
+`runs/f12_tree_area.rst` the earlier ones.
 
 What changed from 1.0:
 - The delay stages that balance the leaves are shared: the stages that every leaf below a
@@ -189,30 +196,36 @@ What changed from 1.0:
   no swap mends off its net.
 - `make area` breaks the cell area down by class for each stage, and the idle power check
   also gives the clock network's power.
+- A launching register that the ECO makes faster, whose hold is short only on scan hops, gets
+  a delay cell on each such scan input (commit 5220f05; in f13 ``read_done`` of APP bank 3
+  was one of five).
+- The hops from the scan input ports get 40 ps of hold margin at global route (4629878).
+- The ECO's route routes again the nets of a pin without an access point and the nets that
+  its markers name (44d1313 and after).
 
-| Figure | Limit | f11 (release 1.0) | f12 | State of f12 |
-|---|---|---|---|---|
-| Utilization, final database (own check) | at most 55% | 55.46% (18,920.1 um2) | 54.95% (18,450.0 um2) | met |
-| Clock cells | | 2,597 gates 833.0 um2, 6,265 stages 458.6 um2, 561 buffers 104.9 um2, 137 dummy loads 51.2 um2 | 2,597 gates 833.0 um2, 1,833 stages 135.1 um2, 560 buffers 104.6 um2 | |
-| Hold buffers | | 3,877, 395.6 um2 | 2,724, 278.0 um2 | |
-| Skew, SS, extracted (own check) | at most 80 ps | 62.4 ps | 74.6 ps | met |
-| Insertion, SS, extracted | below 509 to 572 ps wanted | 509.3 to 571.8 ps | 500.3 to 574.9 ps | about the same |
-| Setup at SS after the ECO, flow's extraction | at least 0 | +7.4 ps | -3.9 ps (TNS -5.4 ps) | open |
-| Hold after the ECO, flow's extraction | at least 0 | +4.3 ps FF | +14.9 ps SS, +5.1 ps FF | met |
-| Standard-cell power, TT, extracted, bench workload (own check) | | 69.114 mW at full load, 1.814 mW idle (2.6%) | 61.045 mW at full load, 1.287 mW idle (2.1%) | met (idle at most 15%) |
-| Clock network power (gates, buffers and stages with their clock nets) | | 24.174 mW at full load (35.0%), 1.258 mW idle, 9,424 cells | 16.667 mW at full load (27.3%), 0.818 mW idle, 4,991 cells | |
-| SLVT share | at most 32% | 5.01% | 5.00% | met |
-| Routing | clean | 0 markers | 0 markers after the route and the ECO's reroute | met |
+| Figure | Limit | f11 (release 1.0) | f12 | State of f12 | f13 (not finished) |
+|---|---|---|---|---|---|
+| Utilization, final database (own check) | at most 55% | 55.46% (18,920.1 um2) | 54.95% (18,450.0 um2) | met | 54.95% (18,449.5 um2) at global route |
+| Clock cells | | 2,597 gates 833.0 um2, 6,265 stages 458.6 um2, 561 buffers 104.9 um2, 137 dummy loads 51.2 um2 | 2,597 gates 833.0 um2, 1,833 stages 135.1 um2, 560 buffers 104.6 um2 | | the same |
+| Hold buffers | | 3,877, 395.6 um2 | 2,724, 278.0 um2 | | 2,728, 278.3 um2 at global route |
+| Skew, SS, extracted (own check) | at most 80 ps | 62.4 ps | 74.6 ps | met | 64.8 ps at global route (estimate) |
+| Insertion, SS, extracted | below 509 to 572 ps wanted | 509.3 to 571.8 ps | 500.3 to 574.9 ps | about the same | 553.7 to 618.4 ps at global route (estimate) |
+| Setup at SS after the ECO, flow's extraction | at least 0 | +7.4 ps | -3.9 ps (TNS -5.4 ps) | open | +4.9 ps, on the ECO's database with 93 router markers |
+| Hold after the ECO, flow's extraction | at least 0 | +4.3 ps FF | +14.9 ps SS, +5.1 ps FF | met | +14.6 ps SS, +5.1 ps FF, the same database |
+| Standard-cell power, TT, extracted, bench workload (own check) | | 69.114 mW at full load, 1.814 mW idle (2.6%) | 61.045 mW at full load, 1.287 mW idle (2.1%) | met (idle at most 15%) | not measured |
+| Clock network power (gates, buffers and stages with their clock nets) | | 24.174 mW at full load (35.0%), 1.258 mW idle, 9,424 cells | 16.667 mW at full load (27.3%), 0.818 mW idle, 4,991 cells | | not measured |
+| SLVT share | at most 32% | 5.01% | 5.00% | met | not measured |
+| Routing | clean | 0 markers | 0 markers after the route and the ECO's reroute | met | 0 after the route; 93 after the ECO's reroute |
 
 The f11 column is from f11's final database (sign-off s14 and the own checks); f12's comes
 from its final database at commit 6b788bd (own checks and the flow's extraction). The setup
 miss is traced in the record: ``read_done`` of APP bank 3 launches both a setup-critical path
 and a scan hop short of hold, and the ECO now keeps it slow for the hop. A delay cell on that
-scan input alone, as a load split, is the fix still to be made.
+scan input alone, as a load split, is what commit 5220f05 adds, and f13's ECO used it.
 
 f12 rebuilds from a clean checkout of 6b788bd with `make signoff`. Commit 5220f05 changes the
 ECO stage once more (a scan input of its own delay cell where a fast register's hop is short
-of hold), which has been decided on f12's routed database but not yet applied and timed. Its tree, repair
+of hold), which f13 applied. f12's tree, repair
 and global route ran at 4 threads, detailed routing and the ECO's reroute at 12 and the ECO's
 choice at 7, so a run at another thread count may differ in detail.
 
