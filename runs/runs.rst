@@ -517,3 +517,6 @@ Records
   utilization goes, the models' output arcs traced, sign-off s14 and release run s15, views.
 - ``f12_tree_area.rst``: the area by stage of f11, shared leaf padding, the scan order by
   tree and the experiments t12 to t15, e1, e2 and e4.
+- ``f13_release_candidate.rst``: f13 from an empty build of 4629878 to detailed route, its
+  ECO stage's two routes (DRT-1231, then 93 markers) and experiment e6, and t16 (output port
+  buffers at their pins, at the repair stage only).
