@@ -133,3 +133,18 @@ On that database the session's extraction read setup +4.9 ps at SS (TNS 0) and h
 at SS and +5.1 ps at FF, with no pin over its slew limit at either corner: the ECO's changes
 meet timing in functional mode, and only the route's markers stand between f13 and its final
 stage.
+
+t16: output port buffers at their pins
+--------------------------------------
+
+Every output port of f11 had its own buffer from global placement (``buffer_ports``), but the
+placer pulled several far from their pins (sb_ready's driver about 44 ps of wire away). t16
+ran the repair stage on f13's tree with each output's buffer moved to the core point nearest
+to its pin. Moved after the repairs (t16a) it left sb_ready's NOR2 driving the new wire, 24.5
+ps short of setup; held dont_touch ahead of them (t16b) it stopped repair_design (RSZ-3006);
+moved ahead of them and left free (t16), the repair read setup +9.4 ps and hold +14.9 ps SS and
++10.1 ps FF, as f13 did, for 0.3 um2 more (three repair buffers). 81 of the 85 buffers ended
+within 5 um of their pins; ``scan_out[1]`` and ``scan_out[6]`` are 15.4 and 16.4 um away, and
+``scan_out[0]`` and ``scan_out[7]`` 5.7 and 6.7 um. t16 was not routed, so the change is not
+in the flow (it was committed as 4f60b0c and taken out again by 91acbdb); the late output arcs
+of the models keep the differences that ``doc/integration.rst`` gives with their cause.
