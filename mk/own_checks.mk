@@ -151,14 +151,20 @@ own-checks:
 
 # SIGN-OFF
 # The whole flow through GDS, the model's vectors for the bench runs, the sign-off command and
-# the own checks. Every part runs, and the target fails if any part failed.
+# the own checks. Every part runs, and the target fails if any part failed. Without a final
+# database the sign-off and the own checks are counted as failed and not started: in f13 the
+# own checks' prerequisites started the failed ECO stage again.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory final || failed="$$failed final"; \
 	$(MAKE) --no-print-directory vectors || failed="$$failed vectors"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory own-checks OWN_LAYOUT_DB=$(PNR)/6_final.odb OWN_TREE_DB=$(PNR)/6_final.odb \
-	  || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ] && [ "$${failed# final}" != "$$failed" ]; then \
+	  echo "no final database: sign-off and own checks not run"; failed="$$failed signoff own-checks"; \
+	else \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || failed="$$failed signoff"; \
+	  $(MAKE) --no-print-directory own-checks OWN_LAYOUT_DB=$(PNR)/6_final.odb OWN_TREE_DB=$(PNR)/6_final.odb \
+	    || failed="$$failed own-checks"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi
 
 # BAD INPUTS
