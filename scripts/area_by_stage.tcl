@@ -27,8 +27,9 @@ proc class_of {inst master_name} {
   if {[string match clkload* $name]} {
     return [expect $name $master_name {INV* CKINV*} "clock dummy loads"]
   }
+  # The ECO's splits are buffers, and the delay cells (HB) that it puts on scan inputs.
   if {[string match eco_split_* $name]} {
-    return [expect $name $master_name {BUF*} "ECO buffers"]
+    return [expect $name $master_name {BUF* HB*} "ECO buffers"]
   }
   if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
     set output [$inst getFirstOutput]
