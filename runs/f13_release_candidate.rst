@@ -148,3 +148,31 @@ within 5 um of their pins; ``scan_out[1]`` and ``scan_out[6]`` are 15.4 and 16.4
 ``scan_out[0]`` and ``scan_out[7]`` 5.7 and 6.7 um. t16 was not routed, so the change is not
 in the flow (it was committed as 4f60b0c and taken out again by 91acbdb); the late output arcs
 of the models keep the differences that ``doc/integration.rst`` gives with their cause.
+
+e6: the markers' nets routed again
+----------------------------------
+
+Commit 6caee29 makes the ECO route take the nets that its markers name (supplies left out),
+destroy their wires and route again, twice at most. e6 ran those rounds alone
+(``scripts/eco_reroute.tcl``) on f13's ECO database with its 93 markers, at 8 threads: the 51
+named nets, among them the split nets, their neighbours and the clock tree nets at the BUFx12
+outputs, were routed again in one round. The router went from 526 markers after its first
+iteration to 25, 18, 2 and 0 in 32 minutes (39.2 GB at its peak). Then, on e6's database:
+
+- flow extraction, functional mode: setup -0.3 ps at SS (TNS -0.3 ps, one endpoint), hold
+  +14.6 ps at SS and +5.2 ps at FF. The path is ``u_write.entry_choice[9]`` to
+  ``u_write.lane_q[204]``, with a launch clock of 553.7 ps against a capture clock of 474.4
+  ps; its largest stages are place29909 (BUFx3, LVT) 146.1 ps, the launching register's
+  clock to QN 111.6 ps, place29911 (BUFx3, LVT) 105.4 ps and an OA22x2 (RVT) 89.9 ps. Before
+  the reroute the same session type read +4.9 ps: routing the clock tree nets again moved
+  the arrivals, and the ECO's swaps had been chosen on the route before it.
+- 6_final, then ``make area`` (after it was made to count the ECO's HB delay cells): 18,450.9
+  um2 of cells, 54.95%, 47.6 um2 under the 55.0% limit.
+- own checks: clock skew 74.6 ps over 20,533 registers (limit 80 ps), insertion 500.3 to 574.9
+  ps at SS, extracted; SLVT 5.01% of 123,858 cells. The other own checks and sign-off were
+  not run on e6.
+
+So the ECO stage needs one more step before f13's flow can close: after a reroute round, the
+setup rounds of the ECO's swaps are to be made again on the new route, since a swap needs no
+new routing. That step is not written yet; with it, a clean ``make signoff`` of the flow is
+the release run of 1.1.

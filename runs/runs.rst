@@ -347,6 +347,15 @@ does not give that figure.
      - 0
      - 0 router violations (4,559 s at 8 threads); the first ECO apply stopped on DRT-1231
      - 18,449.5 um2 (54.95%) at global route; 1,833 delay stages, 2,728 hold buffers
+   * - e6
+     - f13's ECO database (93 markers), the marker rounds of 6caee29 (``scripts/eco_reroute.tcl``)
+     - final (6_final)
+     - -0.3 (TNS -0.3; +4.9 before the reroute)
+     - -0.0003
+     - +14.6 SS, +5.2 FF
+     - \-
+     - 51 nets routed again in one round, 0 markers (32 min at 8 threads, 39.2 GB)
+     - 18,450.9 um2 (54.95%); skew 74.6 ps extracted; SLVT 5.01% (own checks); not signed off
    * - t16a
      - f13's tree, every output port's buffer moved to its pin after the repairs
      - repair
