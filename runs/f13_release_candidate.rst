@@ -176,3 +176,18 @@ So the ECO stage needs one more step before f13's flow can close: after a rerout
 setup rounds of the ECO's swaps are to be made again on the new route, since a swap needs no
 new routing. That step is not written yet; with it, a clean ``make signoff`` of the flow is
 the release run of 1.1.
+
+e7: the ECO's swaps chosen again on e6's route
+----------------------------------------------
+
+e7 ran the ECO stage as committed (``5_eco.tcl`` then ``5_eco_apply.tcl``, 8 threads) with
+e6's routed database as its input. On e6's route it chose 10 faster cells in its first setup
+round and none for hold, which read setup +5.2 ps at SS (TNS 0) and hold +5.2 ps at FF on the
+same parasitics, with no scan hop cell. It also chose one slew split (``net34617``, 19 of 22
+loads behind a new BUFx16f, for 3 pins over the stage's 290 ps goal, below Liberty's 320 ps
+limit), so its apply routed again: the router read 110 markers after its first iteration.
+That route had not ended when this record was written, so e7 has no final figures.
+
+A second pass of swaps is what the -0.3 ps of e6 needs. A split in that pass routes again and
+can bring markers back, so the next change of the ECO stage is a pass of swaps alone after
+the reroute rounds, in the apply session, before its final extraction.

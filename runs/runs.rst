@@ -356,6 +356,15 @@ does not give that figure.
      - \-
      - 51 nets routed again in one round, 0 markers (32 min at 8 threads, 39.2 GB)
      - 18,450.9 um2 (54.95%); skew 74.6 ps extracted; SLVT 5.01% (own checks); not signed off
+   * - e7
+     - the ECO stage (6caee29 and after) with e6's route as input
+     - ECO apply (route not ended when recorded)
+     - +5.2 after 10 swaps on e6's parasitics (-0.3 before)
+     - 0
+     - +14.6 SS, +5.2 FF on the same parasitics
+     - \-
+     - one slew split routed again: 110 markers after the first iteration
+     - \-
    * - t16a
      - f13's tree, every output port's buffer moved to its pin after the repairs
      - repair

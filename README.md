@@ -182,8 +182,13 @@ global route, no overflow) and routed with 0 violations, but its ECO stage's rou
 first on a pin without an access point (DRT-1231), then, once the apply routed past it, with
 93 markers that 60 router iterations did not clear. On that unfinished database the ECO's
 extraction read setup +4.9 ps at SS and hold +5.1 ps at FF. The ECO route now routes the
-named nets again in both cases; `runs/f13_release_candidate.rst` has the run, and
-`runs/f12_tree_area.rst` the earlier ones.
+named nets again in both cases. Experiment e6 did that on f13's ECO database: 0 markers,
+54.95% utilization and 74.6 ps skew on its final database, but setup -0.3 ps at SS, since
+the clock tree nets routed again moved the arrivals; e7 showed that 10 more threshold swaps on
+that route give +5.2 ps at SS with hold +5.2 ps at FF (same parasitics). What is still
+missing before a clean `make signoff` of release 1.1: a pass of swaps alone after the ECO's
+reroute rounds. `runs/f13_release_candidate.rst` has the runs, and `runs/f12_tree_area.rst`
+the earlier ones.
 
 What changed from 1.0:
 - The delay stages that balance the leaves are shared: the stages that every leaf below a
