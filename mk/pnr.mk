@@ -33,7 +33,7 @@ place: $(PNR)/3_place_detail.odb
 cts: $(PNR)/4_repair.odb
 route-global: $(PNR)/5_route_global.odb
 route: $(PNR)/5_route.odb
-eco: $(PNR)/5_eco.odb
+eco: $(PNR)/5_eco_swaps.odb
 final: $(PNR)/6_final.gds
 
 $(PNR)/pin_order.txt: $(PNR_SCRIPTS)/pin_order.tcl
@@ -73,7 +73,14 @@ $(PNR)/5_eco.odb: $(PNR_SCRIPTS)/5_eco.tcl $(PNR_SCRIPTS)/5_eco_apply.tcl $(PNR_
 	$(call pnr_stage,5_eco)
 	$(call pnr_stage,5_eco_apply)
 
-$(PNR)/6_final.odb: $(PNR_SCRIPTS)/6_final.tcl $(PNR)/5_eco.odb
+# A second pass of swaps only, on the first pass's extracted result: that pass's route moves
+# wires beyond the nets that it splits.
+$(PNR)/5_eco_swaps.odb: $(PNR_SCRIPTS)/5_eco_swaps.tcl $(PNR_SCRIPTS)/5_eco_swaps_apply.tcl $(PNR_SCRIPTS)/5_eco.tcl \
+                         $(PNR_SCRIPTS)/5_eco_apply.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR)/5_eco.odb
+	$(call pnr_stage,5_eco_swaps)
+	$(call pnr_stage,5_eco_swaps_apply)
+
+$(PNR)/6_final.odb: $(PNR_SCRIPTS)/6_final.tcl $(PNR)/5_eco_swaps.odb
 	$(call pnr_stage,6_final)
 
 # GDS

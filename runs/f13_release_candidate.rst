@@ -191,3 +191,28 @@ That route had not ended when this record was written, so e7 has no final figure
 A second pass of swaps is what the -0.3 ps of e6 needs. A split in that pass routes again and
 can bring markers back, so the next change of the ECO stage is a pass of swaps alone after
 the reroute rounds, in the apply session, before its final extraction.
+
+e8: a second pass of swaps only
+-------------------------------
+
+The ECO stage now ends with a second pass (``5_eco_swaps.tcl`` and ``5_eco_swaps_apply.tcl``):
+the first pass's script again, on the first pass's database and its extraction, with threshold
+swaps only. It makes no split and no scan input delay cell, and a net that would need a split
+is named in its log. 6_final reads its database, ``5_eco_swaps.odb``. e8 ran that pass alone
+on e6's database (f13's ECO with its markers' nets routed again), at 4 threads:
+
+- choice: 10 cells faster in the first setup round, none slower for hold, two slew drivers
+  faster (11 cells in all); setup at SS from -0.3 to +5.2 ps, hold at FF +5.2 ps on the same
+  parasitics. Three pins stayed over the stage's 290 ps slew goal at FF (worst 292.5 ps,
+  Liberty's limit 320 ps), all on ``net34617``, whose split the pass named and left.
+- apply and extraction of the result: setup +5.2 ps at SS (TNS 0), hold +14.6 ps at SS and
+  +5.2 ps at FF, 0 pins over the slew limit at SS and FF.
+- OpenSTA on that database and extraction with each mode's SDC alone, SS, FF and TT: func
+  setup +5.2 / +207.6 / +146.8 ps, hold +14.6 / +5.2 / +16.6 ps; shift setup +2,582.6 /
+  +2,749.1 / +2,696.9 ps, hold +39.7 / +12.3 / +23.5 ps. The shift hold miss of f12 (s18, -7.2
+  ps at FF from ``scan_in[2]``) does not recur. This is the flow's extraction, not
+  sign-off's.
+
+e8 was not taken to 6_final or sign-off. Release 1.1's run builds the whole flow with this pass
+from an empty build.
+

@@ -365,6 +365,15 @@ does not give that figure.
      - \-
      - one slew split routed again: 110 markers after the first iteration
      - \-
+   * - e8
+     - the second ECO pass (swaps only) on e6's database
+     - ECO, second pass
+     - +5.2 after 11 swaps (-0.3 before); shift mode at least +2,582.6
+     - 0
+     - +14.6 SS, +5.2 FF; shift +12.3 FF
+     - \-
+     - no wire moved
+     - not taken to 6_final
    * - t16a
      - f13's tree, every output port's buffer moved to its pin after the repairs
      - repair

@@ -3,24 +3,31 @@ set ::env(CORNER) {ss ff tt}
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] eco.tcl]
 
-read_stage 5_route 1
+# The first pass reads the routed database and may split nets. 5_eco_swaps.tcl runs it again
+# on the first pass's result, swaps only, since that pass's route moves other wires too.
+if {![info exists ::eco_in]} {
+  set ::eco_in 5_route
+  set ::eco_out 5_eco
+  set ::eco_splits 1
+}
+read_stage $::eco_in 1
 set block [ord::get_db_block]
 
 # extract_parasitics drops the router's patches (minimum-area and enclosure fills), so no
 # database is written in this session. It decides the changes on the extracted parasitics and
 # writes them to 5_eco.changes.tcl, which 5_eco_apply.tcl makes on the routed database.
-set changes_file $::env(PNR_DIR)/5_eco.changes.tcl
+set changes_file $::env(PNR_DIR)/$::eco_out.changes.tcl
 
 # EXTRACTED PARASITICS
 # The kit has one extraction model, read at both corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-set spef $::env(PNR_DIR)/5_eco.before.spef
+set spef $::env(PNR_DIR)/$::eco_out.before.spef
 write_spef $spef
 foreach corner {ss ff tt} {
   read_spef -corner $corner $spef
 }
-report_slacks "after detailed route"
+report_slacks "before the ECO ($::eco_in)"
 
 # Both are read in functional mode, with scan_en low, as sign-off reads them: scan_en is held
 # in both modes, so its paths into the scan enables are timed in neither. The kit's scan flops
@@ -108,6 +115,10 @@ proc candidates {pins launch} {
         continue
       }
       if {$launch && [get_property $pin slack_min] <= $::hold_keep_launch} {
+        # A pass of swaps only makes no delay cells, so such a register stays.
+        if {!$::eco_splits} {
+          continue
+        }
         set hops [scan_hops_short $pin]
         if {[llength $hops] == 0} {
           continue
@@ -399,6 +410,13 @@ proc pin_xy {iterm} {
 }
 set split_count 0
 set dbu [$block getDbUnitsPerMicron]
+# A pass of swaps only names the nets that it would split and leaves them to the reports.
+if {!$::eco_splits} {
+  foreach net [dict keys $split_nets] {
+    puts "ECO split not made in a pass of swaps only: [$net getName]"
+  }
+  set split_nets [dict create]
+}
 dict for {net over} $split_nets {
   set net_name [$net getName]
   set driver_term ""

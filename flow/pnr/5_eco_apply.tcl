@@ -5,7 +5,12 @@ source [file join [file dirname [info script]] eco.tcl]
 # which keeps the router's patches. A threshold swap keeps footprint and pins, so no wire moves.
 # A load split adds a buffer: it is placed legally with every other cell held, and the two nets
 # that it touches are routed again, globally and then in detail, while all other wires stay.
-read_stage 5_route 1
+# 5_eco_swaps_apply.tcl sets the stages of the second pass.
+if {![info exists ::eco_in]} {
+  set ::eco_in 5_route
+  set ::eco_out 5_eco
+}
+read_stage $::eco_in 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,7 +32,7 @@ set splits {}
 proc eco_split {net master x y pins} {
   lappend ::splits [list $net $master $x $y $pins]
 }
-source $::env(PNR_DIR)/5_eco.changes.tcl
+source $::env(PNR_DIR)/$::eco_out.changes.tcl
 puts "ECO $swapped cells swapped on the routed database"
 
 if {[llength $splits] > 0} {
@@ -93,22 +98,22 @@ if {[llength $splits] > 0} {
     }
   }
   global_route -end_incremental
-  eco_route_clean $::env(PNR_DIR)/5_eco.drc.rpt
+  eco_route_clean $::env(PNR_DIR)/$::eco_out.drc.rpt
   puts "ECO [llength $splits] nets split and routed again"
 }
-write_stage 5_eco
+write_stage $::eco_out
 
 # The result, extracted again
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $::env(PNR_DIR)/5_eco.after.spef
+write_spef $::env(PNR_DIR)/$::eco_out.after.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $::env(PNR_DIR)/5_eco.after.spef
+  read_spef -corner $corner $::env(PNR_DIR)/$::eco_out.after.spef
 }
 report_slacks "after the ECO"
 # Slew against Liberty's limits, with scan_en free, as the electrical check of sign-off reads it.
 foreach corner {ss ff} {
-  set report_path $::env(PNR_DIR)/5_eco.slew_$corner.rpt
+  set report_path $::env(PNR_DIR)/$::eco_out.slew_$corner.rpt
   report_check_types -max_slew -violators -corner $corner -digits 1 > $report_path
   set over 0
   set fh [open $report_path]
@@ -123,8 +128,8 @@ foreach corner {ss ff} {
   puts "ECO slew after the ECO at [string toupper $corner]: $over pins over their limit"
 }
 set_case_analysis 0 [get_ports scan_en]
-report_checks -path_delay max -corner ss -group_path_count 5 -format end -digits 1 > $::env(PNR_DIR)/5_eco.timing.rpt
-report_checks -path_delay max -corner ss -digits 1 -fields {fanout cap slew} >> $::env(PNR_DIR)/5_eco.timing.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -format end -digits 1 >> $::env(PNR_DIR)/5_eco.timing.rpt
-report_checks -path_delay min -corner ff -digits 1 -fields {fanout cap slew} >> $::env(PNR_DIR)/5_eco.timing.rpt
-report_checks -path_delay min -corner ss -group_path_count 5 -format end -digits 1 >> $::env(PNR_DIR)/5_eco.timing.rpt
+report_checks -path_delay max -corner ss -group_path_count 5 -format end -digits 1 > $::env(PNR_DIR)/$::eco_out.timing.rpt
+report_checks -path_delay max -corner ss -digits 1 -fields {fanout cap slew} >> $::env(PNR_DIR)/$::eco_out.timing.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format end -digits 1 >> $::env(PNR_DIR)/$::eco_out.timing.rpt
+report_checks -path_delay min -corner ff -digits 1 -fields {fanout cap slew} >> $::env(PNR_DIR)/$::eco_out.timing.rpt
+report_checks -path_delay min -corner ss -group_path_count 5 -format end -digits 1 >> $::env(PNR_DIR)/$::eco_out.timing.rpt

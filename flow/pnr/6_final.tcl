@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] platform.tcl]
 
-read_stage 5_eco 1
+read_stage 5_eco_swaps 1
 
 # FILL
 # Plain fillers only, one and two sites wide, in each threshold flavour, because a gap takes
