@@ -18,7 +18,7 @@ OWN_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("des
 OWN_RAMS := fakeram7_256x256 fakeram7_2048x39
 OWN_RAM_MODELS := $(patsubst %,$(OWN)/models/%.v,$(OWN_RAMS))
 
-.PHONY: own-checks own-checks-fail own-scan own-reset-x own-vt own-skew own-outline own-power own-netlist
+.PHONY: own-checks own-checks-fail own-scan own-reset-x own-vt own-skew own-skew-ff own-outline own-power own-netlist
 
 # An OpenROAD check passes only with exit status 0 and a PASS line.
 define own_openroad
@@ -76,6 +76,11 @@ own-outline:
 
 own-skew:
 	$(call own_openroad,clock_skew,scripts/check_clock_skew.tcl,CHECK_DB=$(OWN_TREE_DB) CHECK_SDC=$(OWN_SDC))
+
+# The same at FF, for the insertion delay that the top balances at the fast corner. It is a
+# figure for the hand-off notes, not one of the own checks below.
+own-skew-ff:
+	$(call own_openroad,clock_skew_ff,scripts/check_clock_skew.tcl,CHECK_DB=$(OWN_TREE_DB) CHECK_SDC=$(OWN_SDC) CHECK_CORNER=FF)
 
 # IDLE POWER
 # The testbench's workload runs on the netlist with toggle coverage, since Verilator's own

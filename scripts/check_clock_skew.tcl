@@ -6,7 +6,12 @@ proc cannot_run {message} {
   exit 1
 }
 
-# LIBRARIES AT SS
+# LIBRARIES
+# SS by default, as the limit is read; CHECK_CORNER=FF gives the fast corner's arrivals.
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
+if {$corner ni {SS FF TT}} {
+  cannot_run "no corner $corner (SS, FF or TT)"
+}
 source $platform/liberty_suppressions.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -15,7 +20,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram7_2048x39.lef
 foreach vt {RVT LVT SLVT} {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2\[12\]*] {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2\[12\]*] {
     read_liberty $lib
   }
 }
@@ -70,7 +75,7 @@ if {$root_sinks > 64} {
 }
 
 # LATENCY AT EACH REGISTER
-# Late arrival at SS, with the constraints' derates, of the edge that each flop takes. The
+# Late arrival at the corner, with the constraints' derates, of the edge that each flop takes. The
 # SRAMs are reported apart.
 set macros [dict create]
 foreach inst [$block getInsts] {
@@ -112,8 +117,8 @@ set skew [expr {$latest - $earliest}]
 # FIGURE
 set macro_arrivals [lsort -real $macro_arrivals]
 
-set detail [format "%.1f ps over %d registers of clk (limit %.0f ps), insertion delay %.1f to %.1f ps, mean %.1f ps, SRAM clock pins %.1f to %.1f ps, at SS, parasitics %s, in %s" \
-  $skew [llength $latencies] $limit_ps $earliest $latest $mean [lindex $macro_arrivals 0] [lindex $macro_arrivals end] $parasitics [file tail $::env(CHECK_DB)]]
+set detail [format "%.1f ps over %d registers of clk (limit %.0f ps), insertion delay %.1f to %.1f ps, mean %.1f ps, SRAM clock pins %.1f to %.1f ps, at %s, parasitics %s, in %s" \
+  $skew [llength $latencies] $limit_ps $earliest $latest $mean [lindex $macro_arrivals 0] [lindex $macro_arrivals end] $corner $parasitics [file tail $::env(CHECK_DB)]]
 puts "earliest $earliest_pin [format %.1f $earliest] ps"
 puts "latest $latest_pin [format %.1f $latest] ps"
 if {$skew > $limit_ps} {
