@@ -73,10 +73,14 @@ $(PNR)/5_eco.odb: $(PNR_SCRIPTS)/5_eco.tcl $(PNR_SCRIPTS)/5_eco_apply.tcl $(PNR_
 	$(call pnr_stage,5_eco)
 	$(call pnr_stage,5_eco_apply)
 
+# The nets of the markers that the ECO's route left are routed again in a session of their own.
+$(PNR)/5_eco_clean.odb: $(PNR_SCRIPTS)/5_eco_clean.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR)/5_eco.odb
+	$(call pnr_stage,5_eco_clean)
+
 # A second pass of swaps only, on the first pass's extracted result: that pass's route moves
 # wires beyond the nets that it splits.
 $(PNR)/5_eco_swaps.odb: $(PNR_SCRIPTS)/5_eco_swaps.tcl $(PNR_SCRIPTS)/5_eco_swaps_apply.tcl $(PNR_SCRIPTS)/5_eco.tcl \
-                         $(PNR_SCRIPTS)/5_eco_apply.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR)/5_eco.odb
+                         $(PNR_SCRIPTS)/5_eco_apply.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR)/5_eco_clean.odb
 	$(call pnr_stage,5_eco_swaps)
 	$(call pnr_stage,5_eco_swaps_apply)
 

@@ -98,8 +98,15 @@ if {[llength $splits] > 0} {
     }
   }
   global_route -end_incremental
-  eco_route_clean $::env(PNR_DIR)/$::eco_out.drc.rpt
-  puts "ECO [llength $splits] nets split and routed again"
+  # The markers that this route leaves stop changing after a few iterations (f13: 247, 228,
+  # 149, 130, then 93 through the 60th), so it ends after ten, and 5_eco_clean.tcl routes the
+  # nets of any markers left again in a session of its own.
+  eco_detailed_route $::env(PNR_DIR)/$::eco_out.drc.rpt 10
+  lassign [marker_nets $::env(PNR_DIR)/$::eco_out.drc.rpt] markers nets
+  puts "ECO [llength $splits] nets split and routed again; $markers markers left on [llength $nets] nets"
+} else {
+  # No route: an empty marker report, so that 5_eco_clean.tcl reads none.
+  close [open $::env(PNR_DIR)/$::eco_out.drc.rpt w]
 }
 write_stage $::eco_out
 

@@ -13,12 +13,17 @@ proc sta_net {db_net} {
 # may stop on a pin of a net that the ECO did not touch (DRT-1231, no access point): in f13 it
 # stopped seven minutes in on the scan input of a sequencer queue flop 18 um from the nearest
 # new buffer. The wires of each such pin's net are destroyed as well, and the route runs again,
-# at most three times; any other error stops the stage.
-proc eco_detailed_route {report} {
+# at most three times; any other error stops the stage. With end_iter the router stops after
+# that many iterations, markers or not.
+proc eco_detailed_route {report {end_iter ""}} {
   set block [ord::get_db_block]
+  set limit {}
+  if {$end_iter ne ""} {
+    set limit [list -droute_end_iter $end_iter]
+  }
   for {set attempt 1} {1} {incr attempt} {
     # tee runs its command as a list of words, with no substitution of its own.
-    set failed [catch {tee -variable route_log [list detailed_route -output_drc $report -verbose 1]} err]
+    set failed [catch {tee -variable route_log [list detailed_route -output_drc $report -verbose 1 {*}$limit]} err]
     if {!$failed} {
       return
     }
@@ -73,7 +78,10 @@ proc marker_nets {report} {
 # the route kept 93 markers through 60 iterations, each between a net it routed again (the
 # split nets) or a clock tree net and a net or supply rail it held. The wires of those nets
 # are destroyed and the route runs again, at most twice more. Markers left then stop the stage.
-# With route_first 0 the rounds start from the markers of a route already made.
+# With route_first 0 the rounds start from the markers of a route already made. The rounds
+# mend them only in a session of their own on the written database (5_eco_clean.tcl): in e6
+# they took f13's 93 markers to 0, while in f14 the same rounds in the apply session, right
+# after its route, ended twice on the same 93.
 proc eco_route_clean {report {route_first 1}} {
   if {$route_first} {
     eco_detailed_route $report
