@@ -365,6 +365,18 @@ does not give that figure.
      - \-
      - one slew split routed again: 110 markers after the first iteration
      - \-
+   * - f14
+     - e9066d8 from an empty build to detailed route, a2f35cb for the ECO's choice, 6a7e48f
+       from the ECO's apply (see f14_eco_stages.rst)
+     - detailed route; the ECO stages
+     - -14.1 after global-route repair; -31.9 after detailed route; -15.6 after the ECO's swaps
+       on the same parasitics (f13's figures again)
+     - -0.80 after detailed route
+     - +17.0 SS, +3.7 FF at global route; -8.6 FF after detailed route
+     - 0
+     - 0 router violations (4,603 s at 8 threads); a2f35cb's apply kept 93 markers through two
+       rounds in its own session and was stopped
+     - 54.95% at global route (f13's)
    * - e8
      - the second ECO pass (swaps only) on e6's database
      - ECO, second pass

@@ -1,0 +1,39 @@
+f14: release 1.1's flow from an empty build, and the ECO stage in sessions of its own
+=====================================================================================
+
+Run f14 started as the release build of 1.1: a clean clone of commit e9066d8 with an empty
+``build/``, ``make THREADS=8 build/pnr/5_route.odb``. Before its ECO stage the clone was
+brought to a2f35cb (the ECO's second pass of swaps only; that commit changes no file that an
+earlier stage reads), and ``make signoff THREADS=8`` went on from the routed database.
+
+Stages to detailed routing
+--------------------------
+
+Every stage repeated f13 (``f13_release_candidate.rst``) figure for figure at 8 threads: the
+tree's 1,833 delay stages and 50.4 ps of estimated skew, repair setup +9.4 ps and hold +14.9
+ps SS, +10.1 ps FF, global route setup -14.1 ps and hold +17.0 ps SS, +3.7 ps FF after its
+repair with 64.8 ps of skew and no overflow, and a detailed route with 0 violations, setup
+-31.9 ps and hold -8.6 ps FF on the flow's extraction. Times: 2_pdn 109 s, 3_place_global 401
+s, 3_place_detail 266 s, 4_cts 250 s, 4_repair 572 s, 5_route_global 1,480 s, 5_route 4,603
+s. The ECO's choice (596 s) was f13's again: 1,135 swaps, the four splits (``net29985``,
+``net32195``, ``net34462`` and the engine gate's clock pin net ``net32425``) and five scan
+input delay cells.
+
+The ECO's route inside the apply session
+----------------------------------------
+
+The apply (a2f35cb) made the swaps and splits and routed as in f13: the router stopped on
+``u_sequencer.queue[4][0]/SI`` (DRT-1231), routed again after that net's wires were
+destroyed, and kept 93 markers through 60 iterations. The rounds of 6caee29 then destroyed
+the wires of the 51 nets that the markers name and routed again in the same session: 601
+markers after the first iteration, 100 after the second, then the same 93 through every
+later iteration; the second round began on the same 93. e6 had run the same rounds on f13's
+written ECO database in a new session and ended with 0 markers in 32 minutes. The apply was
+stopped in its second round, 2 h 8 min after it started, since the stage would have ended in
+an error with no database.
+
+Commit 6a7e48f therefore splits the stage: the apply's route ends after ten iterations (f13's
+markers stopped changing after the fourth) and writes the database with what it left, and a
+new stage, ``5_eco_clean``, routes the markers' nets again on that database in a session of
+its own, as e6 did. ``5_eco_swaps`` reads its result. The stages after the choice run on
+f14's routed database; what they gave is below.

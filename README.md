@@ -180,15 +180,22 @@ first flop (s18 was stopped before its verdict). Run f13, `make signoff THREADS=
 clone of commit 4629878 with an empty build, repeated t13's tree and global route (54.95% at
 global route, no overflow) and routed with 0 violations, but its ECO stage's route stopped:
 first on a pin without an access point (DRT-1231), then, once the apply routed past it, with
-93 markers that 60 router iterations did not clear. On that unfinished database the ECO's
-extraction read setup +4.9 ps at SS and hold +5.1 ps at FF. The ECO route now routes the
-named nets again in both cases. Experiment e6 did that on f13's ECO database: 0 markers,
-54.95% utilization and 74.6 ps skew on its final database, but setup -0.3 ps at SS, since
-the clock tree nets routed again moved the arrivals; e7 showed that 10 more threshold swaps on
-that route give +5.2 ps at SS with hold +5.2 ps at FF (same parasitics). What is still
-missing before a clean `make signoff` of release 1.1: a pass of swaps alone after the ECO's
-reroute rounds. `runs/f13_release_candidate.rst` has the runs, and `runs/f12_tree_area.rst`
-the earlier ones.
+93 markers that 60 router iterations did not clear. Experiment e6 routed the markers' nets
+again on f13's written ECO database: 0 markers, 54.95% utilization and 74.6 ps skew on its
+final database, but setup -0.3 ps at SS, since the clock tree nets routed again moved the
+arrivals. The ECO stage now ends with a second pass of threshold swaps only on the extracted
+result (commit a2f35cb); on e6's database (experiment e8) it took setup at SS to +5.2 ps with
+hold +5.2 ps at FF, and shift mode to hold +12.3 ps at FF, on the flow's extraction.
+
+Run f14 (`runs/f14_eco_stages.rst`) rebuilt the flow from an empty build of a clean clone and
+repeated f13 to detailed routing figure for figure. Its ECO apply, with the marker rounds
+inside the apply session, ended twice on the same 93 markers, so the rounds now run in a stage
+of their own on the written database (`5_eco_clean`, commit 6a7e48f), as in e6. f14's ECO
+stages were then run again with that split on its routed database; the record gives what they
+reached. What is still missing before release 1.1 is declared: `make signoff` in a clean
+checkout of the flow as it now stands, ending with SIGNOFF PASS and every own check passing,
+and the release run on the same build. `runs/f13_release_candidate.rst` and
+`runs/f12_tree_area.rst` have the earlier runs.
 
 What changed from 1.0:
 - The delay stages that balance the leaves are shared: the stages that every leaf below a
@@ -205,8 +212,12 @@ What changed from 1.0:
   a delay cell on each such scan input (commit 5220f05; in f13 ``read_done`` of APP bank 3
   was one of five).
 - The hops from the scan input ports get 40 ps of hold margin at global route (4629878).
-- The ECO's route routes again the nets of a pin without an access point and the nets that
-  its markers name (44d1313 and after).
+- The ECO's route routes again the nets of a pin without an access point (44d1313), ends
+  after ten iterations, and a stage of its own (`5_eco_clean`) routes the nets that its
+  markers name again on the written database (6caee29, 6a7e48f).
+- A second ECO pass of threshold swaps only (`5_eco_swaps`) chooses on the extraction of the
+  first pass's routed result; the final stage reads its database (a2f35cb).
+- `make own-skew-ff` gives the clock arrivals at FF, for the hand-off notes.
 
 | Figure | Limit | f11 (release 1.0) | f12 | State of f12 | f13 (not finished) |
 |---|---|---|---|---|---|
