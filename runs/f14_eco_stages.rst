@@ -37,3 +37,13 @@ markers stopped changing after the fourth) and writes the database with what it 
 new stage, ``5_eco_clean``, routes the markers' nets again on that database in a session of
 its own, as e6 did. ``5_eco_swaps`` reads its result. The stages after the choice run on
 f14's routed database; what they gave is below.
+
+The ECO stages with the split (6a7e48f)
+---------------------------------------
+
+- apply (``5_eco_apply.tcl`` by hand on f14's routed database and a2f35cb's choice, which
+  6a7e48f does not change; 3,565 s at 8 threads): the same 1,135 swaps, four splits and five
+  scan input delay cells; the route stopped on DRT-1231 at the same pin, ran again and ended
+  at its tenth iteration with 345, 151, then 93 markers on 51 nets. Its extraction of that
+  database read setup +4.9 ps at SS, hold +14.6 ps SS and +5.1 ps FF, 0 slew violations, as
+  f13's did.
