@@ -47,3 +47,33 @@ The ECO stages with the split (6a7e48f)
   at its tenth iteration with 345, 151, then 93 markers on 51 nets. Its extraction of that
   database read setup +4.9 ps at SS, hold +14.6 ps SS and +5.1 ps FF, 0 slew violations, as
   f13's did.
+- ``5_eco_clean`` (``make final`` in the clone at 6a7e48f from here on; 2,290 s): one round,
+  the wires of the 51 nets destroyed and routed again, 526 markers after the first iteration,
+  then down to 0, as in e6.
+- ``5_eco_swaps`` (391 s) and its apply (202 s): on the extraction of the clean database setup
+  read -0.3 ps at SS (e6's figure); 10 cells faster for setup and 2 slew drivers faster (11
+  cells), setup +5.2 ps SS, hold +14.6 ps SS and +5.2 ps FF, 0 slew violations after the
+  apply's extraction (e8's figures). ``net34617``'s split was named and not made.
+- 6_final: 73 s.
+
+Area by class (``make area`` on f14's databases, um2 with cell counts):
+
+.. code-block:: text
+
+   class               4_cts             5_route_global    6_final
+   registers           7,514.0 (20,615)  7,514.0 (20,615)  7,514.0 (20,615)
+   logic               8,355.8 (84,559)  8,357.5 (84,559)  8,357.5 (84,559)
+   clock gates           833.0 (2,597)     833.0 (2,597)     833.0 (2,597)
+   clock delay stages    135.1 (1,833)     135.1 (1,833)     135.1 (1,833)
+   clock tree buffers    104.6 (560)       104.6 (560)       104.6 (560)
+   hold buffers            0.0             278.3 (2,728)     278.3 (2,728)
+   repair buffers      1,099.0 (9,868)   1,194.3 (10,513)  1,194.3 (10,513)
+   port buffers           32.5 (444)        32.7 (444)        32.7 (444)
+   ECO buffers             0.0               0.0               1.4 (9)
+   total              18,074.1          18,449.5          18,450.9
+   utilization          54.53%            54.95%            54.95% (47.6 um2 under 55.0%)
+
+Clock arrivals at FF on the final database, extracted (``make own-skew-ff``): 288.5 to 352.0
+ps at the registers (mean 308.5 ps, spread 63.4 ps), 297.2 to 339.2 ps at the SRAM clock pins.
+The layout picture of the final database is ``f14_layout.png`` (``make layout-image
+LAYOUT_STAGE=6_final``).
