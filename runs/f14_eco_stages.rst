@@ -77,3 +77,56 @@ Clock arrivals at FF on the final database, extracted (``make own-skew-ff``): 28
 ps at the registers (mean 308.5 ps, spread 63.4 ps), 297.2 to 339.2 ps at the SRAM clock pins.
 The layout picture of the final database is ``f14_layout.png`` (``make layout-image
 LAYOUT_STAGE=6_final``).
+
+Excerpts from the final database
+--------------------------------
+
+Sign-off's timing reports on f14's final database (``signoff run --record --only
+placement,routing,slack,electrical,clocks,power,ir -j 8``, its own extraction, run on the
+clone at 6a7e48f), the worst path of each (``scripts/worst_paths.py --ns``) with its three
+largest stages, clock stages included. These are the reports as written; the checks' verdicts
+are below where the run had ended when this was written.
+
+.. code-block:: text
+
+   func_SS_setup      +5.2 ps  u_ldpc_decoder.advance_fifo$_DFF_P_ to u_ldpc_decoder.u_fifo.entry[11].octet[2].u_gate.u_icg_clone_11
+                               wire32107 (BUFx16f_ASAP7_75t_R) 95.3 ps
+                               _150102_ (AND3x4_ASAP7_75t_R) 83.1 ps
+                               wire32108 (BUFx16f_ASAP7_75t_R) 82.6 ps
+   func_SS_hold      +14.6 ps  u_ldpc_decoder.u_sequencer.queue[2][31]$_SDFFCE_PN0P_ to u_ldpc_decoder.u_sequencer.queue[1][17]$_SDFFCE_PN0P_
+                               clkbuf_leaf_79_engine_clk_regs (BUFx8_ASAP7_75t_L) 122.1 ps
+                               u_ldpc_decoder.u_sequencer.queue[2][31]$_SDFFCE_PN0P_ (SDFHx1_ASAP7_75t_L) 91.8 ps
+                               clock_delay_1489 (BUFx2_ASAP7_75t_L) 67.3 ps
+   func_FF_setup    +201.3 ps  hd_ready to u_hard_decision_unload.entry1[30]$_DFFE_PN_
+                               clone32669 (BUFx4f_ASAP7_75t_SL) 77.3 ps
+                               clkbuf_leaf_0_clk_free (BUFx8_ASAP7_75t_L) 72.4 ps
+                               clkbuf_leaf_9_clk_free (BUFx8_ASAP7_75t_L) 52.3 ps
+   func_FF_hold       +5.2 ps  u_ldpc_decoder.u_write.lane_address[0]$_DFFE_PP_ to u_ldpc_decoder.u_write.stage_address[0]$_DFFE_PP_
+                               clock_delay_1557 (BUFx2_ASAP7_75t_L) 50.0 ps
+                               u_ldpc_decoder.u_write.lane_address[0]$_DFFE_PP_ (SDFHx1_ASAP7_75t_L) 49.3 ps
+                               clkbuf_2_2_1_engine_clk_regs (BUFx12_ASAP7_75t_L) 25.6 ps
+   shift_SS_setup  +2283.2 ps  scan_in[0] to u_cfg_port.request_wdata[23]$_DFF_P_
+                               u_ldpc_decoder.u_data_gate.u_icg_clone_254 (ICGx5_ASAP7_75t_R) 47.5 ps
+                               scan_in_buffer_0 (BUFx2_ASAP7_75t_R) 43.2 ps
+                               u_engine_gate.u_icg (ICGx5_ASAP7_75t_R) 41.1 ps
+   shift_SS_hold     +14.6 ps  u_ldpc_decoder.u_sequencer.queue[2][31]$_SDFFCE_PN0P_ to u_ldpc_decoder.u_sequencer.queue[1][17]$_SDFFCE_PN0P_
+                               clkbuf_leaf_79_engine_clk_regs (BUFx8_ASAP7_75t_L) 122.1 ps
+                               u_ldpc_decoder.u_sequencer.queue[2][31]$_SDFFCE_PN0P_ (SDFHx1_ASAP7_75t_L) 91.8 ps
+                               clock_delay_1489 (BUFx2_ASAP7_75t_L) 67.3 ps
+   shift_FF_setup  +2343.5 ps  u_cfg_port.request_wdata[31]$_DFF_P_ to scan_lockup_0
+                               u_cfg_port.request_wdata[31]$_DFF_P_ (SDFHx1_ASAP7_75t_L) 36.0 ps
+                               clkbuf_0_cfg_clk (BUFx12_ASAP7_75t_L) 21.2 ps
+                               u_cfg_port.u_hold_gate.u_icg_clone_3 (ICGx5_ASAP7_75t_R) 20.8 ps
+   shift_FF_hold      +5.3 ps  u_ldpc_decoder.u_write.lane_address[0]$_DFFE_PP_ to u_ldpc_decoder.u_write.stage_address[0]$_DFFE_PP_
+                               clock_delay_1557 (BUFx2_ASAP7_75t_L) 50.0 ps
+                               u_ldpc_decoder.u_write.lane_address[0]$_DFFE_PP_ (SDFHx1_ASAP7_75t_L) 49.3 ps
+                               clkbuf_2_2_1_engine_clk_regs (BUFx12_ASAP7_75t_L) 25.6 ps
+
+Global route of f14 (5_route_global.log): no overflow on any layer; M2 35.27%, M3 30.26%, M4
+21.99%, M5 11.10%, M6 14.01%, M7 2.06% of the resources used, 1,335,018 um of wire.
+
+Own checks on the final database (``make own-checks`` with the final database for both):
+scan shift passed (8 chains of 2,576 to 2,577 flops, 1 lockup latch), the four-state reset
+check passed, SLVT 5.02% of 123,858 cells, utilization 54.95% (18,450.9 um2; passes, limit
+55.0%), outline 1.2000:1, clock skew 74.6 ps over 20,533 registers with insertion 500.3 to
+574.9 ps at SS (mean 526.7 ps) and 500.8 to 550.3 ps at the SRAM clock pins.
