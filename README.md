@@ -191,8 +191,10 @@ Run f14 (`runs/f14_eco_stages.rst`) rebuilt the flow from an empty build of a cl
 repeated f13 to detailed routing figure for figure. Its ECO apply, with the marker rounds
 inside the apply session, ended twice on the same 93 markers, so the rounds now run in a stage
 of their own on the written database (`5_eco_clean`, commit 6a7e48f), as in e6. f14's ECO
-stages were then run again with that split on its routed database; the record gives what they
-reached. What is still missing before release 1.1 is declared: `make signoff` in a clean
+stages were then run again with that split on its routed database: 0 markers after
+`5_eco_clean`, setup +5.2 ps at SS and hold +5.2 ps at FF after the swaps pass, 54.95%
+utilization and 74.6 ps skew on its final database, and sign-off's timing reports read the
+same slacks in both modes (that sign-off run had only some checks). What is still missing before release 1.1 is declared: `make signoff` in a clean
 checkout of the flow as it now stands, ending with SIGNOFF PASS and every own check passing,
 and the release run on the same build. `runs/f13_release_candidate.rst` and
 `runs/f12_tree_area.rst` have the earlier runs.
@@ -219,22 +221,24 @@ What changed from 1.0:
   first pass's routed result; the final stage reads its database (a2f35cb).
 - `make own-skew-ff` gives the clock arrivals at FF, for the hand-off notes.
 
-| Figure | Limit | f11 (release 1.0) | f12 | State of f12 | f13 (not finished) |
+| Figure | Limit | f11 (release 1.0) | f12 | State of f12 | f14 (6a7e48f from the ECO's apply, not signed off) |
 |---|---|---|---|---|---|
-| Utilization, final database (own check) | at most 55% | 55.46% (18,920.1 um2) | 54.95% (18,450.0 um2) | met | 54.95% (18,449.5 um2) at global route |
-| Clock cells | | 2,597 gates 833.0 um2, 6,265 stages 458.6 um2, 561 buffers 104.9 um2, 137 dummy loads 51.2 um2 | 2,597 gates 833.0 um2, 1,833 stages 135.1 um2, 560 buffers 104.6 um2 | | the same |
-| Hold buffers | | 3,877, 395.6 um2 | 2,724, 278.0 um2 | | 2,728, 278.3 um2 at global route |
-| Skew, SS, extracted (own check) | at most 80 ps | 62.4 ps | 74.6 ps | met | 64.8 ps at global route (estimate) |
-| Insertion, SS, extracted | below 509 to 572 ps wanted | 509.3 to 571.8 ps | 500.3 to 574.9 ps | about the same | 553.7 to 618.4 ps at global route (estimate) |
-| Setup at SS after the ECO, flow's extraction | at least 0 | +7.4 ps | -3.9 ps (TNS -5.4 ps) | open | +4.9 ps, on the ECO's database with 93 router markers |
-| Hold after the ECO, flow's extraction | at least 0 | +4.3 ps FF | +14.9 ps SS, +5.1 ps FF | met | +14.6 ps SS, +5.1 ps FF, the same database |
+| Utilization, final database (own check) | at most 55% | 55.46% (18,920.1 um2) | 54.95% (18,450.0 um2) | met | 54.95% (18,450.9 um2), final database; passes |
+| Clock cells | | 2,597 gates 833.0 um2, 6,265 stages 458.6 um2, 561 buffers 104.9 um2, 137 dummy loads 51.2 um2 | 2,597 gates 833.0 um2, 1,833 stages 135.1 um2, 560 buffers 104.6 um2 | | the same as f12 |
+| Hold buffers | | 3,877, 395.6 um2 | 2,724, 278.0 um2 | | 2,728, 278.3 um2 |
+| Skew, SS, extracted (own check) | at most 80 ps | 62.4 ps | 74.6 ps | met | 74.6 ps; passes |
+| Insertion, SS, extracted | below 509 to 572 ps wanted | 509.3 to 571.8 ps | 500.3 to 574.9 ps | about the same | 500.3 to 574.9 ps; FF 288.5 to 352.0 ps (`make own-skew-ff`) |
+| Setup at SS after the ECO, flow's extraction | at least 0 | +7.4 ps | -3.9 ps (TNS -5.4 ps) | open | +5.2 ps; sign-off's report +5.2 ps |
+| Hold after the ECO, flow's extraction | at least 0 | +4.3 ps FF | +14.9 ps SS, +5.1 ps FF | met | +14.6 ps SS, +5.2 ps FF; sign-off's reports the same, shift +5.3 ps FF |
 | Standard-cell power, TT, extracted, bench workload (own check) | | 69.114 mW at full load, 1.814 mW idle (2.6%) | 61.045 mW at full load, 1.287 mW idle (2.1%) | met (idle at most 15%) | not measured |
 | Clock network power (gates, buffers and stages with their clock nets) | | 24.174 mW at full load (35.0%), 1.258 mW idle, 9,424 cells | 16.667 mW at full load (27.3%), 0.818 mW idle, 4,991 cells | | not measured |
-| SLVT share | at most 32% | 5.01% | 5.00% | met | not measured |
-| Routing | clean | 0 markers | 0 markers after the route and the ECO's reroute | met | 0 after the route; 93 after the ECO's reroute |
+| SLVT share | at most 32% | 5.01% | 5.00% | met | 5.02% |
+| Routing | clean | 0 markers | 0 markers after the route and the ECO's reroute | met | 0 after the route; 93 after the ECO's apply, 0 after 5_eco_clean |
 
 The f11 column is from f11's final database (sign-off s14 and the own checks); f12's comes
-from its final database at commit 6b788bd (own checks and the flow's extraction). The setup
+from its final database at commit 6b788bd (own checks and the flow's extraction); f14's from
+its final database (own checks, the flow's extraction and sign-off's timing reports of a run
+with some checks only, `runs/f14_eco_stages.rst`). The setup
 miss is traced in the record: ``read_done`` of APP bank 3 launches both a setup-critical path
 and a scan hop short of hold, and the ECO now keeps it slow for the hop. A delay cell on that
 scan input alone, as a load split, is what commit 5220f05 adds, and f13's ECO used it.
