@@ -130,3 +130,9 @@ scan shift passed (8 chains of 2,576 to 2,577 flops, 1 lockup latch), the four-s
 check passed, SLVT 5.02% of 123,858 cells, utilization 54.95% (18,450.9 um2; passes, limit
 55.0%), outline 1.2000:1, clock skew 74.6 ps over 20,533 registers with insertion 500.3 to
 574.9 ps at SS (mean 526.7 ps) and 500.8 to 550.3 ps at the SRAM clock pins.
+
+Checks of that sign-off run that had ended when this was written: slack 36 of 36 items passed
+(1,925 s), electrical 13 of 13 (1,923 s), power 4 of 4 (2,065 s; its notes: activity from a
+run without cell delays, so glitch power is left out, and the SRAMs' power is the
+specification's assumption). placement, routing, clocks and ir had not ended. This is not a
+full sign-off and gives no verdict.
