@@ -136,3 +136,8 @@ Checks of that sign-off run that had ended when this was written: slack 36 of 36
 run without cell delays, so glitch power is left out, and the SRAMs' power is the
 specification's assumption). placement, routing, clocks and ir had not ended. This is not a
 full sign-off and gives no verdict.
+
+Later in the same run placement passed 4 of 4 items (2,740 s). The own checks all passed
+(``OWN CHECKS PASSED``); the idle power check read 1.288 mW idle against 61.052 mW at full load
+(2.1%, TT, extracted, 100.0% of pins annotated), and the clock network (4,991 cells with
+their clock nets) 16.672 mW at full load (27.3% of the standard cells) and 0.818 mW idle.

@@ -194,8 +194,8 @@ of their own on the written database (`5_eco_clean`, commit 6a7e48f), as in e6. 
 stages were then run again with that split on its routed database: 0 markers after
 `5_eco_clean`, setup +5.2 ps at SS and hold +5.2 ps at FF after the swaps pass, 54.95%
 utilization and 74.6 ps skew on its final database, and sign-off's timing reports read the
-same slacks in both modes (that sign-off run had only some checks: slack 36 of 36, electrical 13 of 13 and power 4
-of 4 passed). What is still missing before release 1.1 is declared: `make signoff` in a clean
+same slacks in both modes (that sign-off run had only some checks: slack 36 of 36, electrical 13 of 13, power 4 of 4
+and placement 4 of 4 passed). Every own check passed on it. What is still missing before release 1.1 is declared: `make signoff` in a clean
 checkout of the flow as it now stands, ending with SIGNOFF PASS and every own check passing,
 and the release run on the same build. `runs/f13_release_candidate.rst` and
 `runs/f12_tree_area.rst` have the earlier runs.
@@ -231,8 +231,8 @@ What changed from 1.0:
 | Insertion, SS, extracted | below 509 to 572 ps wanted | 509.3 to 571.8 ps | 500.3 to 574.9 ps | about the same | 500.3 to 574.9 ps; FF 288.5 to 352.0 ps (`make own-skew-ff`) |
 | Setup at SS after the ECO, flow's extraction | at least 0 | +7.4 ps | -3.9 ps (TNS -5.4 ps) | open | +5.2 ps; sign-off's report +5.2 ps |
 | Hold after the ECO, flow's extraction | at least 0 | +4.3 ps FF | +14.9 ps SS, +5.1 ps FF | met | +14.6 ps SS, +5.2 ps FF; sign-off's reports the same, shift +5.3 ps FF |
-| Standard-cell power, TT, extracted, bench workload (own check) | | 69.114 mW at full load, 1.814 mW idle (2.6%) | 61.045 mW at full load, 1.287 mW idle (2.1%) | met (idle at most 15%) | not measured |
-| Clock network power (gates, buffers and stages with their clock nets) | | 24.174 mW at full load (35.0%), 1.258 mW idle, 9,424 cells | 16.667 mW at full load (27.3%), 0.818 mW idle, 4,991 cells | | not measured |
+| Standard-cell power, TT, extracted, bench workload (own check) | | 69.114 mW at full load, 1.814 mW idle (2.6%) | 61.045 mW at full load, 1.287 mW idle (2.1%) | met (idle at most 15%) | 61.052 mW at full load, 1.288 mW idle (2.1%); passes |
+| Clock network power (gates, buffers and stages with their clock nets) | | 24.174 mW at full load (35.0%), 1.258 mW idle, 9,424 cells | 16.667 mW at full load (27.3%), 0.818 mW idle, 4,991 cells | | 16.672 mW at full load (27.3%), 0.818 mW idle, 4,991 cells |
 | SLVT share | at most 32% | 5.01% | 5.00% | met | 5.02% |
 | Routing | clean | 0 markers | 0 markers after the route and the ECO's reroute | met | 0 after the route; 93 after the ECO's apply, 0 after 5_eco_clean |
 
