@@ -141,3 +141,5 @@ Later in the same run placement passed 4 of 4 items (2,740 s). The own checks al
 (``OWN CHECKS PASSED``); the idle power check read 1.288 mW idle against 61.052 mW at full load
 (2.1%, TT, extracted, 100.0% of pins annotated), and the clock network (4,991 cells with
 their clock nets) 16.672 mW at full load (27.3% of the standard cells) and 0.818 mW idle.
+clocks then passed 16 of 16 items (3,523 s) and ir 2 of 2 (4,255 s). routing had not ended
+when this record was last written.

@@ -194,8 +194,8 @@ of their own on the written database (`5_eco_clean`, commit 6a7e48f), as in e6. 
 stages were then run again with that split on its routed database: 0 markers after
 `5_eco_clean`, setup +5.2 ps at SS and hold +5.2 ps at FF after the swaps pass, 54.95%
 utilization and 74.6 ps skew on its final database, and sign-off's timing reports read the
-same slacks in both modes (that sign-off run had only some checks: slack 36 of 36, electrical 13 of 13, power 4 of 4
-and placement 4 of 4 passed). Every own check passed on it. What is still missing before release 1.1 is declared: `make signoff` in a clean
+same slacks in both modes (that sign-off run had only some checks: slack 36 of 36, electrical 13 of 13, power 4 of 4,
+placement 4 of 4, clocks 16 of 16 and ir 2 of 2 passed; routing had not ended). Every own check passed on it. What is still missing before release 1.1 is declared: `make signoff` in a clean
 checkout of the flow as it now stands, ending with SIGNOFF PASS and every own check passing,
 and the release run on the same build. `runs/f13_release_candidate.rst` and
 `runs/f12_tree_area.rst` have the earlier runs.
