@@ -12,35 +12,50 @@ module cfg_port (
   output reg [31:0] cfg_rdata,
 
   output reg        request,        // level to the core, held until the core answers
-  output reg        request_we,     // stable while request is high
+  output reg        request_we,     // stable while the core may act on request
   output reg [7:0]  request_addr,
   output reg [31:0] request_wdata,
   input             answer,         // core-domain level
-  input      [31:0] answer_rdata    // stable while answer is high
+  input      [31:0] answer_rdata,   // stable while answer is high
+  output reg        flush,          // level to the core after a reset of this port
+  input             flush_done      // core-domain level: request and answer are low
 );
 
-  localparam IDLE    = 2'd0;
-  localparam REQUEST = 2'd1;
-  localparam ACKED   = 2'd2;
+  localparam IDLE        = 3'd0;
+  localparam REQUEST     = 3'd1;
+  localparam ACKED       = 3'd2;
+  localparam DRAIN_START = 3'd3;
+  localparam DRAIN_ASK   = 3'd4;
 
-  reg [1:0] state;
+  reg [2:0] state;
   reg       ack;
   wire      answer_seen;
+  wire      flush_done_seen;
 
-  // The synchronizer has no reset, so after a register-port reset it still shows
-  // an answer that the core has not withdrawn, and no request goes out until it
-  // has.
   sync_cell u_answer_sync (
     .clk (cfg_clk),
     .d   (answer),
     .q   (answer_seen)
   );
 
+  sync_cell u_flush_done_sync (
+    .clk (cfg_clk),
+    .d   (flush_done),
+    .q   (flush_done_seen)
+  );
+
+  // HANDSHAKE
+  // A reset drops the request wherever the handshake stands, and the core may still see it,
+  // carry it out and answer it. The port therefore drains after every reset: it raises flush
+  // and waits until the core reports its request and answer low while it sees flush. Flush
+  // rises after the request fell, so the core sees the two in that order, and no new request
+  // or command word goes out before the cut access is over at any clk rate.
   always @(posedge cfg_clk) begin
     if (cfg_reset) begin
-      state <= IDLE;
+      state <= DRAIN_START;
       ack <= 1'b0;
       request <= 1'b0;
+      flush <= 1'b0;
       cfg_rdata <= 32'd0;
     end else begin
       case (state)
@@ -58,10 +73,22 @@ module cfg_port (
             cfg_rdata <= answer_rdata;
           end
         end
-        default: begin
+        ACKED: begin
           if (!cfg_req && !answer_seen) begin
             state <= IDLE;
             ack <= 1'b0;
+          end
+        end
+        DRAIN_START: begin
+          if (!flush_done_seen) begin
+            state <= DRAIN_ASK;
+            flush <= 1'b1;
+          end
+        end
+        default: begin
+          if (flush_done_seen && !answer_seen) begin
+            state <= IDLE;
+            flush <= 1'b0;
           end
         end
       endcase

@@ -25,7 +25,7 @@ module descriptor_intake (
   output reg [2:0]  current_set,
   output reg [5:0]  current_positions,
   output reg [3:0]  current_words,
-  output reg [19:0] current_deadline
+  output     [19:0] current_deadline  // counts the tick of the cycle before
 );
 
   // INPUT STAGE
@@ -95,7 +95,12 @@ module descriptor_intake (
   reg [19:0] pend_deadline;
 
   wire [19:0] pend_counted = (tick && pend_deadline != 20'd0) ? pend_deadline - 20'd1 : pend_deadline;
-  wire [19:0] current_counted = (tick && current_deadline != 20'd0) ? current_deadline - 20'd1 : current_deadline;
+  reg  [19:0] current_remaining;
+  wire [19:0] current_counted = (tick && current_remaining != 20'd0) ? current_remaining - 20'd1 : current_remaining;
+
+  // The tick of the cycle that takes a descriptor is registered after the take, so the
+  // calculation, which starts one cycle later, reads the deadline with that tick counted.
+  assign current_deadline = current_counted;
 
   // The descriptor that is pending in this cycle: the surviving one, else the
   // strobe of the cycle before.
@@ -157,7 +162,7 @@ module descriptor_intake (
       current_set <= 3'd0;
       current_positions <= 6'd0;
       current_words <= 4'd0;
-      current_deadline <= 20'd0;
+      current_remaining <= 20'd0;
     end else if (take) begin
       current_tag <= next_tag;
       current_blocks <= next_blocks;
@@ -166,9 +171,9 @@ module descriptor_intake (
       current_set <= next_set;
       current_positions <= next_positions;
       current_words <= next_words;
-      current_deadline <= next_deadline;
+      current_remaining <= next_deadline;
     end else begin
-      current_deadline <= current_counted;
+      current_remaining <= current_counted;
     end
   end
 

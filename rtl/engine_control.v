@@ -60,6 +60,7 @@ module engine_control (
   localparam STEP_OFF = 3'd6;
 
   reg [2:0] state;
+  reg       running;                 // state is not IDLE, from a register of its own
   reg       prep_finished;
   reg       calc_finished;
   reg [7:0] block;
@@ -67,7 +68,7 @@ module engine_control (
   reg       passed;
 
   assign idle = (state == IDLE);
-  assign busy = ~idle;
+  assign busy = running;
   assign decoding = (state == DECODE);
   assign app_to_decoder = (state == DECODE);
   assign app_to_load = (state == LOAD);
@@ -87,6 +88,7 @@ module engine_control (
   always @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
+      running <= 1'b0;
       prep_finished <= 1'b0;
       calc_finished <= 1'b0;
       block <= 8'd0;
@@ -121,6 +123,7 @@ module engine_control (
           block <= 8'd0;
           if (take) begin
             state <= PREP;
+            running <= 1'b1;
             prep_start <= 1'b1;
             calc_start <= 1'b1;
           end
@@ -175,6 +178,7 @@ module engine_control (
         default: begin
           if (off_done) begin
             state <= IDLE;
+            running <= 1'b0;
           end
         end
       endcase

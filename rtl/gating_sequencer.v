@@ -8,7 +8,7 @@ module gating_sequencer (
   input      [2:0] count,        // G, 1 to 4
   input            miss,
   input      [7:0] gate_step,    // cycles between steps
-  input            busy,
+  input            busy,         // from a register, since pwr_busy may be sampled asynchronously
   output reg       on_done,
   output reg       off_done,
 

@@ -68,6 +68,8 @@ module ldpc_engine (
   wire [31:0] request_wdata;
   wire        answer;
   wire [31:0] answer_rdata;
+  wire        flush;
+  wire        flush_done;
 
   cfg_port u_cfg_port (
     .cfg_clk       (cfg_clk),
@@ -84,7 +86,9 @@ module ldpc_engine (
     .request_addr  (request_addr),
     .request_wdata (request_wdata),
     .answer        (answer),
-    .answer_rdata  (answer_rdata)
+    .answer_rdata  (answer_rdata),
+    .flush         (flush),
+    .flush_done    (flush_done)
   );
 
   wire [4:0]  iter_min;
@@ -133,6 +137,8 @@ module ldpc_engine (
     .request_wdata      (request_wdata),
     .answer             (answer),
     .answer_rdata       (answer_rdata),
+    .flush              (flush),
+    .flush_done         (flush_done),
     .busy               (busy),
     .pending            (pending),
     .groups_on          (groups_on),

@@ -11,6 +11,8 @@ module register_file (
   input      [31:0] request_wdata,
   output reg        answer,
   output reg [31:0] answer_rdata,
+  input             flush,             // cfg_clk-domain level
+  output reg        flush_done,
 
   // ENGINE STATUS
   input             busy,
@@ -97,8 +99,11 @@ module register_file (
   // ACCESS
   // The core answers a request once, and withdraws the answer when the request
   // falls. A write to a register that the slack calculation reads waits until
-  // the calculation is over.
+  // the calculation is over. Nothing is carried out during a core reset, and an
+  // answer given before the reset is kept while its request is up, so that the
+  // access is not carried out again when the reset ends.
   wire request_seen;
+  wire flush_seen;
 
   sync_cell u_request_sync (
     .clk (clk),
@@ -106,21 +111,26 @@ module register_file (
     .q   (request_seen)
   );
 
+  sync_cell u_flush_sync (
+    .clk (clk),
+    .d   (flush),
+    .q   (flush_seen)
+  );
+
   wire calculation_register = (request_addr >= ADDR_ITER && request_addr <= ADDR_START_BG2) ||
                               (request_addr >= ADDR_CYCLE_TIME && request_addr <= ADDR_WORK + 8'd7);
   wire held_off = request_we & calculating & calculation_register;
-  wire access = request_seen & ~answer & ~held_off;
+  wire access = request_seen & ~answer & ~held_off & ~reset;
   wire write = access & request_we;
   wire read = access & ~request_we;
 
   always @(posedge clk) begin
-    if (reset) begin
-      answer <= 1'b0;
-    end else if (access) begin
-      answer <= 1'b1;
-    end else if (!request_seen) begin
-      answer <= 1'b0;
-    end
+    answer <= request_seen & (answer | access);
+  end
+
+  // The port's drain ends on this level, so it must rise only after the answer has fallen.
+  always @(posedge clk) begin
+    flush_done <= flush_seen & ~request_seen & ~answer;
   end
 
   // TABLE ACCESS

@@ -38,17 +38,27 @@ reason = "both resets are asynchronous pins, each released through a two-flop sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.request"]
-reason = "register-port request level, held until the core answers"
+reason = "register-port request level, held until the core answers; a port reset drops it, and no new request goes out until the core has reported the cut one over"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_file.answer"]
-reason = "core answer level, held until the request is withdrawn"
+reason = "core answer level, held until the core has seen the request withdrawn, also through a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.flush"]
+reason = "register-port drain level, raised after every port reset once the request has fallen, and held until the core reports request and answer low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.flush_done"]
+reason = "core level that ends the drain, held until the drain level falls"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.request_we", "u_cfg_port.request_addr", "u_cfg_port.request_wdata", "u_register_file.answer_rdata"]
-reason = "command and read words stay stable while the level that qualifies them is high"
+reason = "command words change only while the port is idle, after the core has withdrawn its answer or ended a drain, and the read word only as the core answers, so each is stable while the level that qualifies it is high"
 
 # SCAN
 [[inserted]]
