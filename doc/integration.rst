@@ -372,13 +372,13 @@ Power controller
      - Lane groups whose clocks are on. Groups are stepped on from group 0 upward and off from
        the top down, one bit at a time, at least GATE_STEP cycles apart.
    * - ``pwr_target[2:0]``
-     - Group count G of the current transport block, set when the slack calculation ends, and
-       0 when idle.
+     - Group count G of the current transport block, from its first group step until stepping
+       off ends, and 0 at all other times (interface description, Ports).
    * - ``pwr_busy``
      - A transport block is being prepared, loaded, decoded or unloaded, or its groups are
        being stepped off.
    * - ``pwr_miss``
-     - The current transport block was flagged as a miss.
+     - The current transport block was flagged as a miss. It changes with ``pwr_target``.
 
 The controller sets ``clk`` and the rail for ``pwr_target``. When the setting rises, the rail
 must reach its new level before the clock speeds up, and when it falls, the clock slows before

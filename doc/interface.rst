@@ -107,7 +107,9 @@ Ports
    * - ``pwr_target[2:0]``
      - out
      - clk
-     - Group count chosen for the current transport block, 0 when idle.
+     - Group count G of the current transport block, from its first group step (the rise of
+       ``pwr_groups[0]``) until stepping off ends, one cycle before ``pwr_busy`` falls. It is 0
+       at all other times, so also from the take to the first step.
    * - ``pwr_busy``
      - out
      - clk
@@ -116,7 +118,8 @@ Ports
    * - ``pwr_miss``
      - out
      - clk
-     - The current transport block did not fit its deadline at four groups.
+     - The current transport block is flagged as a miss. It changes in the same cycles as
+       ``pwr_target``.
    * - ``cfg_req``
      - in
      - cfg_clk
@@ -280,17 +283,21 @@ unused address returns 0, and a write to it has no effect. Reset values are the 
    * - 0x01
      - STATUS
      - RO
-     - [0] busy, [1] descriptor pending, [5:2] groups on, [8:6] target G, [9] miss of the
-       current or last transport block, [10] decoding.
+     - [0] busy, [1] descriptor pending, [5:2] groups on, [8:6] target G as on
+       ``pwr_target``, [9] miss flag, which changes when a calculation ends and shows the
+       previous transport block's flag until then, [10] decoding, set while the decode core
+       works on a code block, from the end of its load to the start of its unload.
    * - 0x02
      - ERRORS
      - RW1C
      - [0] overrun, [1] descriptor dropped as malformed, [2] table access while busy,
-       [3] miss. Write 1 to clear a bit. An event in the cycle of the clearing write wins.
+       [3] miss, set when the calculation ends. Write 1 to clear a bit. An event in the cycle
+       of the clearing write wins.
    * - 0x03
      - COUNTS
      - RO
-     - [7:0] overruns, [15:8] misses, both saturating at 255.
+     - [7:0] overruns, [15:8] misses (counted when the calculation ends), both saturating at
+       255.
    * - 0x04
      - ITER
      - RW
@@ -364,7 +371,8 @@ unused address returns 0, and a write to it has no effect. Reset values are the 
    * - 0x32
      - LAST_BUDGET
      - RO
-     - [4:0] iteration budget I of the current or last transport block, [10:8] its G (reset 0).
+     - [4:0] iteration budget I and [10:8] G of the last calculation, set when it ends
+       (reset 0).
 
 A write to TABLE_HI or TABLE_READ while STATUS.busy is set is dropped and sets ERRORS.table,
 because the engine itself reads and writes the table while busy. Every other register can be
