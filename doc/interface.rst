@@ -378,9 +378,10 @@ A write to TABLE_HI or TABLE_READ while STATUS.busy is set is dropped and sets E
 because the engine itself reads and writes the table while busy. Every other register can be
 read and written at any time. ITER, GATE_STEP, ALLOW, FIXED, SWITCH, FORCE, START, CYCLE_TIME and
 WORK are read by the slack calculation when it starts, so a write during a transport block takes
-effect with the next one. A write to one of them while the calculation runs (at most 420
-cycles) is held until it ends, and its acknowledge is delayed by as much. The longest
-calculation is a miss at four groups with ITER.max at 31, which takes 418 cycles.
+effect with the next one. A write to 0x04 to 0x0B or 0x10 to 0x1F, the unused 0x14 to 0x17
+included, while the calculation runs is held until it ends, and its acknowledge is delayed by
+as much. The longest calculation is a miss at four groups with ITER.max at 31, which takes 418
+cycles for BG1 and 416 for BG2.
 
 Register port
 -------------
@@ -476,9 +477,10 @@ RTL and the intent differ, the row says so as an open point and gives what the R
        transport block runs
      - Used from the next calculation on. A pending descriptor is calculated when it is taken,
        so it uses the values of that cycle, not those of its strobe.
-   * - Such a write while the calculation runs
-     - Held until the calculation ends, with its acknowledge. Reads, and writes of other
-       registers, are not held.
+   * - Write to 0x04 to 0x0B or 0x10 to 0x1F (0x14 to 0x17 included) while the calculation
+       runs
+     - Held until the calculation ends, with its acknowledge. Reads, and writes to other
+       addresses, are not held.
    * - Such a write and a descriptor strobe close together
      - Order free. The write is used by this transport block if it reaches the core by the
        cycle in which the descriptor is taken, otherwise by the next. The port does not show
