@@ -328,10 +328,13 @@ The buffer faces the south edge and drives both streams. It must meet these obli
 - A beat moves when ``sb_valid`` and ``sb_ready`` are both high, and the buffer holds its beat
   otherwise. ``sb_ready`` is low in the cycle after the last beat of every code block, so the
   next code block's first beat waits one cycle (design review, NF-4).
-- Beats come at one a cycle once a load has started. A gap lengthens the load beyond what the
-  slack calculation counts, and only a fixed latency can be absorbed through FIXED.
+- Each code block's beats come at one a cycle from the first cycle in which ``sb_ready`` is
+  high for it. A gap, a restart, or beats that the engine discards ahead of the block lengthen
+  the load beyond what the slack calculation counts, and the block can then end after its
+  deadline without a miss flag (interface description, Slack calculation). Only a fixed
+  latency can be absorbed through FIXED.
 - The beats of a transport block whose descriptor was dropped may still be sent. The engine
-  discards them by their tag.
+  discards them by their tag, one a cycle, which delays the transport block that follows.
 - On ``hd_`` the receiver takes one beat a cycle. Each code block ends with its status beat
   (``hd_last``), which carries the tag and the code-block index, and the receiver checks both.
 

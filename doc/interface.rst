@@ -256,11 +256,23 @@ if it exceeds I_max. G is the smallest of
 need(G, I) <= avail(G). If no G fits, the block is a miss: G = 4 and I is the largest budget
 from 1 to I_max that fits at four groups, or 1 if none does. If ``FORCE.groups`` is 1 to 4, G
 is that value, and the block is a miss when need(G, I_min) > avail(G), with I chosen as for a
-miss at that G. FORCE values 5 to 7 are read as 0. A transport block that is not flagged as a
-miss ends within its deadline as long as WORK, ALLOW and FIXED bound the engine's real cycles,
-which their reset values do (specification, Iteration cycles) and the host must keep when it
-writes them. The engine must start loading the first
-code block no later than U(G) cycles after it takes the descriptor.
+miss at that G. FORCE values 5 to 7 are read as 0.
+
+A transport block that is not flagged as a miss ends within its deadline when these hold:
+
+- START, WORK, ALLOW and FIXED bound the engine's real cycles. Their reset values do
+  (specification, Iteration cycles), and the host must keep that when it writes them.
+- START is at least the cycles from the take to the first group step. That is 650 for BG1,
+  where the table preparation bounds it (2E + 15 = 647 cycles for E = 316 edges, then three
+  to the step), and 419 for BG2, where the longest calculation bounds it (416 cycles, against
+  409 for the preparation).
+- Every code block's beats reach the engine at one a cycle from the first cycle in which the
+  engine raises ``sb_ready`` for it, and no beats are discarded and no load is restarted ahead
+  of the block or inside it.
+
+Otherwise a block can end late without a miss flag. For example, the beats of a descriptor
+dropped as an overrun, which the engine discards one a cycle, delay the next transport block's
+load.
 
 Registers
 ---------

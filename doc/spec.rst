@@ -239,9 +239,10 @@ The registers of the slack calculation reset to these values, which the model us
   (9,981 cycles against 9,888 for six iterations at Z = 30).
 - FIXED resets to 96 cycles a code block, for the pipeline fill after the load, the drain of the
   last group's writes and the first unload read.
-- START resets to 1024 cycles for BG1 and 768 for BG2. Table preparation reads and writes one
-  entry of every edge on the single-port table SRAM (2E + 15 cycles, 647 for BG1 and 409 for
-  BG2), and the slack calculation runs beside it in at most about 430 cycles.
+- START resets to 1024 cycles for BG1 and 768 for BG2, above the least values that the
+  interface description gives (Slack calculation). Table preparation reads and writes one entry of
+  every edge on the single-port table SRAM in 2E + 15 cycles, and the slack calculation runs
+  beside it.
 
 At BG1 Z = 384 with four groups the model gives 12*355 + 46*9 = 4,674 cycles an iteration,
 against at most 4,750 in the requirements. The decode-core harness measured 4,376.
