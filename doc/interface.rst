@@ -23,8 +23,8 @@ Ports
    * - ``rst_n``
      - in
      - async
-     - Core reset, active low. Synchronized inside; it takes effect two ``clk`` edges after it
-       falls and is released two edges after it rises.
+     - Core reset, active low, synchronized inside by two flops. Its edges are given under
+       Resets.
    * - ``cfg_clk``
      - in
      - \-
@@ -417,10 +417,13 @@ Each domain's reset acts on that domain alone.
    * - Case
      - Outcome
    * - Core reset (``rst_n`` low)
-     - Every core register returns to its reset value. A transport block in progress and a
-       pending descriptor are lost. ``sb_ready``, ``hd_valid`` and ``pwr_busy`` go low and
-       ``pwr_groups`` reads 0. A code block half sent on ``hd_`` is not finished. The shift table
-       keeps its contents, since it is an SRAM.
+     - Inputs of the ``clk`` domain sampled at the first two rising ``clk`` edges after
+       ``rst_n`` falls are taken and then lost, because the synchronized reset acts from the
+       third edge on. ``sb_ready``, ``hd_valid`` and the ``pwr_`` outputs are gated by that
+       reset and go low after the second edge. Every core register returns to its reset value,
+       and a transport block in progress and a pending descriptor are lost. A code block half
+       sent on ``hd_`` is not finished. The shift table keeps its contents, since it is an
+       SRAM.
    * - Register access during core reset
      - Not acknowledged while the core is in reset. It is carried out when the core leaves
        reset, on the reset register values.
@@ -430,7 +433,8 @@ Each domain's reset acts on that domain alone.
    * - First ``cfg_clk`` cycle after register-port reset
      - A request raised in that cycle is carried out normally.
    * - First ``clk`` cycle after core reset
-     - ``tmr_valid`` is taken, ``sb_ready`` is low and ``hd_valid`` is low.
+     - The cycle that ends at the third rising ``clk`` edge after ``rst_n`` rises. A strobe on
+       ``tmr_valid`` in it is taken, and ``sb_ready`` and ``hd_valid`` are low.
 
 Where requests meet
 -------------------
@@ -474,8 +478,8 @@ RTL and the intent differ, the row says so as an open point and gives what the R
    * - Strobe while the core is in reset
      - Ignored. Nothing is recorded.
    * - Strobe in the cycle ``rst_n`` falls, or the next
-     - Taken, and lost when the reset takes effect two edges after the fall, as any pending or
-       current descriptor is.
+     - Taken, and lost at the third edge after the fall, as any pending or current descriptor
+       is.
    * - Strobe in the first cycle after core reset
      - Taken as for an idle engine.
 
