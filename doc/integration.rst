@@ -350,8 +350,8 @@ strobe cycle. The descriptor rules are:
   beyond 20 bits is sent as the largest value rather than wrapped.
 - ``tmr_tick`` is a one-cycle pulse in the engine's ``clk`` domain at each tick of the
   fixed-rate time base. The tick period must be at least two periods of the slowest ``clk``
-  setting, and the power controller must not stop ``clk`` while a descriptor is pending,
-  because a lost tick makes a pending descriptor look later than it is (design review, NF-2).
+  setting, and ``clk`` must run while a descriptor is pending (Power controller), because a
+  lost tick makes a pending descriptor look later than it is (design review, NF-2).
   A time base on another clock is synchronized on the top's side and turned into this pulse.
 - Cross-slot scheduling sends the next descriptor no earlier than the previous deadline. The
   engine holds one pending descriptor, and a further strobe is dropped as an overrun and
@@ -391,6 +391,13 @@ the new clock must run at the engine's pin within SWITCH ticks of the change of
 each bit and takes ``pwr_target`` only after two equal samples, because that field can change
 in more than one bit at once.
 
+The controller may stop ``clk`` while the engine is idle with nothing pending, which holds
+once ``pwr_busy`` and ``tmr_valid`` have both been low for two cycles in a row. A single low
+cycle of ``pwr_busy`` is the take of a pending descriptor. ``clk`` must run again before the
+next strobe. A register access made while ``clk`` is stopped waits and completes when the
+clock runs again. The host may stop ``cfg_clk`` while no access is in flight, that is between
+the fall of ``cfg_ack`` and the next rise of ``cfg_req``.
+
 CYCLE_TIME and SWITCH describe the controller's clock plan to the slack calculation. They are
 programmed after that plan is fixed, and again after every core reset:
 
@@ -424,7 +431,8 @@ descriptor, because a table write while the engine is busy is dropped.
 2. Write TABLE_ADDR = 0. For each of the 1,539 boot words, write bits 31:0 to TABLE_LO and
    then bits 38:32 to TABLE_HI, which stores the word and increments TABLE_ADDR. The words
    are those of the interface description's shift table, taken from TS 38.212 Tables 5.3.2-2
-   and 5.3.2-3. The 3,079 writes take about 60 us at the top ``clk`` rate.
+   and 5.3.2-3. The 3,079 writes take about 99 us, since an access takes eight ``cfg_clk``
+   cycles (32 ns) with the fastest host at the top ``clk`` rate.
 3. Optionally read words back by writing TABLE_ADDR and TABLE_READ and reading TABLE_LO and
    TABLE_HI.
 4. Read ERRORS and check that it is 0.
