@@ -107,7 +107,8 @@ Shift table
 The table SRAM holds the boot-time table that the interface description defines. For each
 transport block the engine writes a reduced entry for every edge of the graph at word 1539 + e:
 ``[6:0]`` column c, ``[11:7]`` a, ``[15:12]`` b and ``[16]`` last edge of its row, computed from
-the set index of Z (Z = A*2^j with A in 2, 3, 5, 7, 9, 11, 13, 15 gives set 0 to 7).
+the set index of Z (Z = A*2^j with A in 2, 3, 5, 7, 9, 11, 13, 15 gives set 0 to 7). A TABLE_READ
+of a reduced word returns bits 38:17 as 0.
 
 Decode pipeline
 ---------------
