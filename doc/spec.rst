@@ -107,7 +107,8 @@ Shift table
 The table SRAM holds the boot-time table that the interface description defines. For each
 transport block the engine writes a reduced entry for every edge of the graph at word 1539 + e:
 ``[6:0]`` column c, ``[11:7]`` a, ``[15:12]`` b and ``[16]`` last edge of its row, computed from
-the set index of Z (Z = A*2^j with A in 2, 3, 5, 7, 9, 11, 13, 15 gives set 0 to 7).
+the set index of Z (Z = A*2^j with A in 2, 3, 5, 7, 9, 11, 13, 15 gives set 0 to 7). A TABLE_READ
+of a reduced word returns bits 38:17 as 0.
 
 Decode pipeline
 ---------------
@@ -239,9 +240,10 @@ The registers of the slack calculation reset to these values, which the model us
   (9,981 cycles against 9,888 for six iterations at Z = 30).
 - FIXED resets to 96 cycles a code block, for the pipeline fill after the load, the drain of the
   last group's writes and the first unload read.
-- START resets to 1024 cycles for BG1 and 768 for BG2. Table preparation reads and writes one
-  entry of every edge on the single-port table SRAM (2E + 15 cycles, 647 for BG1 and 409 for
-  BG2), and the slack calculation runs beside it in at most about 430 cycles.
+- START resets to 1024 cycles for BG1 and 768 for BG2, above the least values that the
+  interface description gives (Slack calculation). Table preparation reads and writes one entry of
+  every edge on the single-port table SRAM in 2E + 15 cycles, and the slack calculation runs
+  beside it.
 
 At BG1 Z = 384 with four groups the model gives 12*355 + 46*9 = 4,674 cycles an iteration,
 against at most 4,750 in the requirements. The decode-core harness measured 4,376.
