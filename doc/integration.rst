@@ -308,7 +308,8 @@ the reset values.
 A register-port reset in operation drops ``cfg_ack``. An access that has already reached the
 core completes there without an acknowledge, so the host reads the register back before it
 repeats a write. A request raised in the first ``cfg_clk`` cycle after the reset is carried
-out normally. Decoding is not affected.
+out once the port has drained the withdrawn one, which delays its acknowledge (interface
+description, Register port). Decoding is not affected.
 
 HARQ buffer
 -----------
@@ -387,9 +388,11 @@ The controller sets ``clk`` and the rail for ``pwr_target``. When the setting ri
 must reach its new level before the clock speeds up, and when it falls, the clock slows before
 the rail drops. The engine has no acknowledge from the controller and does not wait for it, so
 the new clock must run at the engine's pin within SWITCH ticks of the change of
-``pwr_target``. If the controller samples ``pwr_`` in another clock domain, it synchronizes
-each bit and takes ``pwr_target`` only after two equal samples, because that field can change
-in more than one bit at once.
+``pwr_target``. Every ``pwr_`` output comes from a register of its own, gated only by the
+synchronized core reset, so a bit can glitch only at the edge where a core reset takes
+effect, and ``pwr_busy`` may be taken from a single sample. If the controller samples ``pwr_`` in another clock domain, it synchronizes each bit
+and takes ``pwr_target`` only after two equal samples, because that field can change in more
+than one bit at once.
 
 The controller may stop ``clk`` while the engine is idle with nothing pending, which holds
 once ``pwr_busy`` and ``tmr_valid`` have both been low for two cycles in a row. A single low

@@ -403,7 +403,10 @@ and ``cfg_wdata`` stable, the engine performs the access in the core domain and 
 ``cfg_ack``, the host lowers ``cfg_req``, and the engine then lowers ``cfg_ack``. A new request
 may start in the cycle after ``cfg_ack`` is seen low. ``cfg_ack`` rises at most four
 ``cfg_clk`` cycles plus three ``clk`` cycles after ``cfg_req``, unless the write is held by the
-slack calculation.
+slack calculation. The first access after a register-port reset waits until the port has
+drained (Resets), and its ``cfg_ack`` rises at most eight ``cfg_clk`` cycles plus eight ``clk``
+cycles after ``cfg_req``. Both bounds count ``clk`` cycles, so they hold at every ``clk`` rate,
+and an access waits while ``clk`` is stopped.
 
 Resets
 ------
@@ -428,10 +431,13 @@ Each domain's reset acts on that domain alone.
      - Not acknowledged while the core is in reset. It is carried out when the core leaves
        reset, on the reset register values.
    * - Register-port reset (``cfg_rst_n`` low)
-     - ``cfg_ack`` goes low and stays low. An access that has reached the core domain completes
-       there and its acknowledge is discarded. Decoding is not affected.
+     - ``cfg_ack`` goes low and stays low, and the request to the core is withdrawn. An access
+       that has reached the core domain completes there and its acknowledge is discarded.
+       After the reset the port drains: it sends no request until the core reports that it
+       sees neither the withdrawn request nor an answer to it. Decoding is not affected.
    * - First ``cfg_clk`` cycle after register-port reset
-     - A request raised in that cycle is carried out normally.
+     - The cycle that ends at the third rising ``cfg_clk`` edge after ``cfg_rst_n`` rises. A
+       request raised in it is carried out once the port has drained.
    * - First ``clk`` cycle after core reset
      - The cycle that ends at the third rising ``clk`` edge after ``rst_n`` rises. A strobe on
        ``tmr_valid`` in it is taken, and ``sb_ready`` and ``hd_valid`` are low.
@@ -440,8 +446,7 @@ Where requests meet
 -------------------
 
 These tables give the outcome wherever two requests can meet on one register, memory, stream or
-the descriptor register, and say where the order is free. Cycles are ``clk`` cycles. Where the
-RTL and the intent differ, the row says so as an open point and gives what the RTL does.
+the descriptor register, and say where the order is free. Cycles are ``clk`` cycles.
 
 .. list-table:: Descriptors and ticks
    :header-rows: 1
@@ -470,11 +475,9 @@ RTL and the intent differ, the row says so as an open point and gives what the R
    * - Tick in the cycle of the strobe
      - Not counted.
    * - Tick in the cycle in which the descriptor is taken
-     - Not counted in T. T is ``tmr_deadline`` less the ticks from the cycle after the strobe
-       to the cycle before the one that takes it, so for an idle engine T is ``tmr_deadline``.
-       Open point: the intent is the deadline that remains when the calculation starts, which
-       would count this tick too. The RTL registers the tick before counting it and misses
-       it, so T can be one tick high.
+     - Counted in T. T is ``tmr_deadline`` less the ticks from the cycle after the strobe to
+       the cycle that takes it, both included, so for an idle engine a tick in the cycle after
+       the strobe is counted.
    * - Strobe while the core is in reset
      - Ignored. Nothing is recorded.
    * - Strobe in the cycle ``rst_n`` falls, or the next
@@ -537,17 +540,15 @@ RTL and the intent differ, the row says so as an open point and gives what the R
      - Carried out after the reset on the reset values. A TABLE_HI write therefore writes
        {TABLE_HI, 0} to word 0 and leaves TABLE_ADDR at 1.
    * - Access that the core carries out in the cycle before its reset takes effect
-     - Open point. The reset clears the core's answer within one cycle, and if the port has
-       not seen it, the request is still up after the reset and the access is carried out a
-       second time on the reset values. The intent is one access. Only TABLE_HI and TABLE_READ
-       are affected: a TABLE_HI write is then written a second time, as {TABLE_HI, 0} at
-       word 0. A TABLE_HI request that is in the core while the reset lasts also writes the
-       table in every reset cycle, first at the old TABLE_ADDR and then at word 0, because
-       the table enable is not gated by the reset. The host should not reset the core during a
-       table load.
+     - Carried out once. The core keeps its answer through the reset while the request is up,
+       so the port acknowledges it and the access is not repeated.
+   * - Access in the core while it is in reset
+     - Not carried out until the reset ends, for every register, so the shift table is not
+       written during a reset. A table load that a core reset interrupts must start again
+       from TABLE_ADDR = 0, since TABLE_ADDR returns to 0.
    * - Access cut by a register-port reset
-     - As in Resets: completed in the core if it got there, else not carried out, so the
-       register holds its old or its new value.
+     - As in Resets: completed once in the core if it got there, else not carried out, so the
+       register holds its old or its new value. The next access gets its own answer.
 
 The bench checks these rows in its runs:
 
