@@ -206,6 +206,32 @@ while 1 {
 puts "CTS engine gate enable: [join $moved {, }] moved to the middle of the gate's sinks"
 global_connect
 
+# COINCIDENT SINKS
+# The tree builder leaves one of two clock sinks at the same point without a clock net: in
+# f15 the reset synchronizer's first stage, moved onto its second, and a gate clone placed on
+# its single sink. Each such instance moves up one row per sink already at its point, and
+# the legalization after the tree places it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taken [dict create]
+set nudged 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [$inst isBlock]} {
+    continue
+  }
+  set point [$inst getLocation]
+  if {[dict exists $taken $point]} {
+    set count [dict get $taken $point]
+    lassign $point x y
+    $inst setLocation $x [expr {$y + $count * $row_height}]
+    $inst setPlacementStatus PLACED
+    dict set taken $point [expr {$count + 1}]
+    incr nudged
+  } else {
+    dict set taken $point 1
+  }
+}
+puts "CTS $nudged clock sinks moved off a point that another sink holds"
+
 # TREE
 # LVT buffers throughout, BUFx12 at the root. The tree is built on the three trunks only
 # (-clk_nets), so that the gates' own nets get no tree. The gates and the SRAM clock pins go
@@ -222,6 +248,17 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_max_diameter 30 -clk_nets {clk_free engine_clk cfg_clk} \
   -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load
+
+set unclocked {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
+    lappend unclocked [$inst getName]
+  }
+}
+if {[llength $unclocked] > 0} {
+  error "CTS: [llength $unclocked] clock pins left without a net by the tree builder: [lrange $unclocked 0 4]"
+}
 
 detailed_placement
 
