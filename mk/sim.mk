@@ -4,6 +4,8 @@ BENCH_TOP    := ldpc_engine_tb
 BENCH_SOURCE := tb/ldpc_engine_tb.sv
 BENCH_JOBS   := 4
 BENCH_PLUSARGS ?=
+# The probes reach inside the design, which sign-off's bench must not, so only make builds them.
+BENCH_DEFINES ?= -DBENCH_PROBES
 KIT_VERILOG  := $(FLOW_HOME)/platforms/asap7/verilog
 
 # design files and run list from design.json once it exists
@@ -31,7 +33,7 @@ $(BENCH_DIR)/models/%.v: $(KIT_VERILOG)/%.v
 
 $(BENCH_DIR)/$(BENCH_TOP): $(BENCH_SOURCE) $(DESIGN_FILES) $(BENCH_MODELS) $(RAM_MODELS)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module $(BENCH_TOP) \
+	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module $(BENCH_TOP) $(BENCH_DEFINES) \
 	  -Mdir $(BENCH_DIR)/obj -o $(abspath $@) $(addprefix -I,$(DESIGN_INC)) \
 	  $(BENCH_SOURCE) $(DESIGN_FILES) $(BENCH_MODELS) $(RAM_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)

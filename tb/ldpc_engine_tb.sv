@@ -2176,6 +2176,414 @@ module ldpc_engine_tb;
     reg_expect(REG_LAST_BUDGET, 32'hFFFF_FFFF, 32'h0, "LAST_BUDGET after core reset");
   endtask
 
+  // RESET CUTS
+  // Bound on the first access after a register-port reset that cut an access, from cfg_req to
+  // the sample point that sees cfg_ack, in cfg_clk cycles and as many clk cycles.
+  localparam int CUT_ACCESS_CYCLES = 8;
+  localparam int CUT_HELD_STEPS    = 24;      // cut points across the end of the calculation
+  localparam int CUT_IDLE_STEPS    = 16;
+  localparam int CORE_CUT_STEPS    = 72;
+
+  typedef struct {
+    bit          we;
+    logic [7:0]  addr;
+    logic [31:0] value;                  // write data, or what a read returns
+    logic [31:0] other;                  // the read may return this instead
+    logic [31:0] mask;
+    string       what;
+  } step_t;
+
+  step_t       steps [$];
+  logic [31:0] step_reads [$];
+  bit          sub_gap_done [MAX_SUBMISSIONS];   // taken in a gap of pwr_busy, or dropped by core reset
+
+  function automatic step_t write_step(input logic [7:0] addr, input logic [31:0] value);
+    step_t step;
+    step = '{1'b1, addr, value, value, 32'h0, ""};
+    return step;
+  endfunction
+
+  function automatic step_t read_step(input logic [7:0] addr, input logic [31:0] value, input logic [31:0] other,
+                                      input logic [31:0] mask, input string what);
+    step_t step;
+    step = '{1'b0, addr, value, other, mask, what};
+    return step;
+  endfunction
+
+  function automatic void push_table_word(input int address, input logic [38:0] word);
+    steps.push_back(write_step(REG_TABLE_ADDR, address));
+    steps.push_back(write_step(REG_TABLE_LO, word[31:0]));
+    steps.push_back(write_step(REG_TABLE_HI, {25'h0, word[38:32]}));
+  endfunction
+
+  function automatic void push_word_check(input int address, input logic [38:0] word, input logic [31:0] mask, input string what);
+    steps.push_back(write_step(REG_TABLE_ADDR, address));
+    steps.push_back(write_step(REG_TABLE_READ, 0));
+    steps.push_back(read_step(REG_TABLE_LO, word[31:0], word[31:0], mask, what));
+    steps.push_back(read_step(REG_TABLE_HI, {25'h0, word[38:32]}, {25'h0, word[38:32]}, mask, what));
+  endfunction
+
+  // carries out the queued accesses and keeps every read's data in step_reads
+  task automatic run_steps();
+    step_t step;
+    logic [31:0] got;
+    while (steps.size() > 0) begin
+      step = steps.pop_front();
+      reg_access(step.we, step.addr, step.value, got);
+      if (!step.we) begin
+        step_reads.push_back(got);
+        check(((got ^ step.value) & step.mask) == 0 || ((got ^ step.other) & step.mask) == 0,
+              $sformatf("register 0x%02h (%s) reads %h, expected %h or %h under mask %h",
+                        step.addr, step.what, got, step.value, step.other, step.mask));
+      end
+    end
+  endtask
+
+  // The power controller changes the clk period. The change is made in the low phase after a
+  // sample point, so the next cycle is the first at the new period.
+  task automatic set_clk_period(input real ns);
+    @(negedge clk);
+    #(clk_low_ns * 0.75);
+    period_ns = ns;
+    clk_high_ns = $rtoi(ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = $rtoi(ns * 1000.0 + 0.5) / 1000.0 - clk_high_ns;
+    drive_ns = clk_high_ns / 2;
+    sample_ns = clk_high_ns / 2 + clk_low_ns / 2;
+  endtask
+
+  function automatic real cut_access_limit_ns();
+    return CUT_ACCESS_CYCLES * (CFG_PERIOD_NS + period_ns) + CFG_SAMPLE_NS;
+  endfunction
+
+  // An access cut by cfg_rst_n low for two cfg_clk edges, delay_cycles after its request, then
+  // an access raised in the first cfg_clk cycle after the reset. cfg_req stays high until the
+  // reset ends, so the port sees the cut request for delay_cycles plus two cycles.
+  task automatic cut_access(input step_t cut, input int delay_cycles, input step_t first,
+                            output logic [31:0] first_rdata, output real first_ns);
+    while (reg_lock) @(posedge cfg_clk);
+    reg_lock = 1;
+    cfg_drive_point();
+    raise_request(cut.we, cut.addr, cut.value);
+    repeat (delay_cycles) cfg_drive_point();
+    cfg_rst_n = 0;
+    repeat (2) cfg_drive_point();
+    cfg_rst_n = 1;
+    cfg_req = 0;
+    repeat (2) @(posedge cfg_clk);
+    #(CFG_DRIVE_NS);
+    raise_request(first.we, first.addr, first.value);
+    complete_request(first_rdata);
+    first_ns = ack_seen_ns - request_raised_ns;
+    reg_lock = 0;
+  endtask
+
+  // cfg_clk cycles from the raise of a write held by the calculation to the sample point that sees its cfg_ack
+  task automatic held_write_cycles(input logic [7:0] addr, input logic [31:0] value, output int cycles);
+    int waited;
+    while (reg_lock) @(posedge cfg_clk);
+    reg_lock = 1;
+    cfg_drive_point();
+    raise_request(1, addr, value);
+    #(CFG_SAMPLE_NS - CFG_DRIVE_NS);
+    cycles = 0;
+    while (cfg_ack !== 1'b1) begin
+      cfg_sample_point();
+      cycles++;
+      if (cycles > 4 * ACK_TIMEOUT) abort($sformatf("no cfg_ack for a write of register 0x%02h held by the calculation", addr));
+    end
+    cfg_drive_point();
+    cfg_req = 0;
+    #(CFG_SAMPLE_NS - CFG_DRIVE_NS);
+    waited = 0;
+    while (cfg_ack !== 1'b0) begin
+      cfg_sample_point();
+      waited++;
+      if (waited > ACK_TIMEOUT) abort("cfg_ack stays high after cfg_req fell");
+    end
+    reg_lock = 0;
+  endtask
+
+  // BG1, Z = 384, B = 255 with deadline 0 is a miss at four groups, and with ITER.max 31 its
+  // calculation is the longest there is. No soft bits follow, so only a core reset ends it.
+  task automatic start_long_calculation(input logic [31:0] switch_value, input int shift_cycles);
+    steps.push_back(write_step(REG_TABLE_ADDR, 32'h30));
+    steps.push_back(write_step(REG_ITER, 32'h1F1F));
+    steps.push_back(write_step(REG_SWITCH, switch_value));
+    steps.push_back(read_step(REG_ID, ENGINE_ID, ENGINE_ID, 32'hFFFF_FFFF, "ID before the cut"));
+    run_steps();
+    wait_cycles(shift_cycles);
+    strobe_raw(15, 0, 255, 384, 0);
+  endtask
+
+  task automatic test_cfg_cut();
+    real         periods [4] = '{0.941, 1.882, 3.764, 5.0};
+    real         run_period;
+    real         longest;
+    real         first_ns;
+    logic [31:0] first_rdata;
+    logic [31:0] old_switch;
+    logic [31:0] new_switch;
+    logic [31:0] low;
+    logic [6:0]  cut_high;
+    logic [6:0]  first_high;
+    logic [38:0] words [3];
+    step_t       cut;
+    step_t       first;
+    int          calculation;
+    int          delay;
+    int          base;
+    int          written;
+    int          cut_done;
+    int          table_words_used;
+    bit          table_cut;
+    bit          table_first;
+    hd_stall_percent = 0;
+    sb_gap_percent = 0;
+    background_reads = 0;
+    run_period = period_ns;
+    table_words_used = 0;
+    foreach (periods[p]) begin
+      set_clk_period(periods[p]);
+      longest = 0;
+
+      // the held write uncut, to find the end of the calculation
+      start_long_calculation(32'h11, 0);
+      held_write_cycles(REG_SWITCH, 32'h22, calculation);
+      core_reset(4);
+      wait_core_release();
+      $display("CUT clk %0.3f ns: write held by the calculation acknowledged %0d cfg_clk cycles after its request",
+               period_ns, calculation);
+
+      // held write cut across the end of the calculation, at four phases of the take
+      for (int step = 0; step < CUT_HELD_STEPS; step++) begin
+        old_switch = 32'h100 + step;
+        new_switch = 32'h200 + step;
+        delay = calculation - 9 + step / 4;
+        table_first = (step + step / 4) % 2;
+        start_long_calculation(old_switch, step % 4);
+        cut = write_step(REG_SWITCH, new_switch);
+        if (table_first) first = write_step(REG_TABLE_HI, 32'h5A);
+        else first = read_step(REG_TABLE_ADDR, 32'h30, 32'h30, 32'hFFFF_FFFF, "");
+        cut_access(cut, delay, first, first_rdata, first_ns);
+        if (first_ns > longest) longest = first_ns;
+        check(table_first || first_rdata === 32'h30,
+              $sformatf("clk %0.3f ns: first read after a cut held write (cut %0d cycles after it) returns %h, TABLE_ADDR is 30",
+                        period_ns, delay, first_rdata));
+        check(first_ns <= cut_access_limit_ns(),
+              $sformatf("clk %0.3f ns: first access after a cut held write acknowledged after %0.1f ns, the bound is %0.1f ns",
+                        period_ns, first_ns, cut_access_limit_ns()));
+        steps.push_back(read_step(REG_SWITCH, old_switch, new_switch, 32'hFFFF_FFFF, "SWITCH after a cut held write"));
+        steps.push_back(read_step(REG_TABLE_ADDR, 32'h30, 32'h30, 32'hFFFF_FFFF, "TABLE_ADDR after a cut held write"));
+        steps.push_back(read_step(REG_ERRORS, table_first ? 32'h4 : 32'h0, table_first ? 32'h4 : 32'h0, 32'h4, "ERRORS.table after a cut held write"));
+        steps.push_back(read_step(REG_ID, ENGINE_ID, ENGINE_ID, 32'hFFFF_FFFF, "ID after a cut held write"));
+        steps.push_back(read_step(REG_TABLE_HI, 32'h0, 32'h0, 32'hFFFF_FFFF, "TABLE_HI after a cut held write"));
+        run_steps();
+        core_reset(4);
+        wait_core_release();
+      end
+
+      // idle engine, a SWITCH or TABLE_HI write cut 0 to 3 cfg_clk cycles after its request
+      for (int step = 0; step < CUT_IDLE_STEPS; step++) begin
+        delay = step % 4;
+        table_cut = (step / 4) % 2;
+        table_first = step / 8;
+        base = 1540 + 4 * table_words_used;
+        table_words_used++;
+        low = misc_random();
+        cut_high = 7'h11 + step;
+        first_high = 7'h62 - step;
+        old_switch = 32'h300 + step;
+        new_switch = 32'h400 + step;
+        for (int j = 0; j < 3; j++) begin
+          words[j] = {7'h7F ^ 7'(j), ~low ^ 32'(j)};
+          push_table_word(base + j, words[j]);
+        end
+        steps.push_back(write_step(REG_TABLE_ADDR, base));
+        steps.push_back(write_step(REG_TABLE_LO, low));
+        steps.push_back(write_step(REG_SWITCH, old_switch));
+        steps.push_back(read_step(REG_ID, ENGINE_ID, ENGINE_ID, 32'hFFFF_FFFF, "ID before the cut"));
+        run_steps();
+        if (table_cut) cut = write_step(REG_TABLE_HI, cut_high);
+        else cut = write_step(REG_SWITCH, new_switch);
+        if (table_first) first = write_step(REG_TABLE_HI, first_high);
+        else first = read_step(REG_TABLE_ADDR, base, base, 32'hFFFF_FFFF, "");
+        cut_access(cut, delay, first, first_rdata, first_ns);
+        if (first_ns > longest) longest = first_ns;
+        check(first_ns <= cut_access_limit_ns(),
+              $sformatf("clk %0.3f ns: first access after a cut idle write acknowledged after %0.1f ns, the bound is %0.1f ns",
+                        period_ns, first_ns, cut_access_limit_ns()));
+
+        // TABLE_ADDR counts the table writes carried out
+        step_reads.delete();
+        steps.push_back(read_step(REG_TABLE_ADDR, 0, 0, 32'h0, "TABLE_ADDR after the cut"));
+        run_steps();
+        written = step_reads[0] - base;
+        cut_done = written - table_first;
+        check(cut_done == 0 || (table_cut && cut_done == 1),
+              $sformatf("clk %0.3f ns: %s write cut %0d cycles after its request, then a %s: TABLE_ADDR advanced by %0d",
+                        period_ns, table_cut ? "TABLE_HI" : "SWITCH", delay, table_first ? "TABLE_HI write" : "read",
+                        written));
+        check(table_first || first_rdata === step_reads[0],
+              $sformatf("clk %0.3f ns: first read after a cut idle write returns %h, TABLE_ADDR reads %h after it",
+                        period_ns, first_rdata, step_reads[0]));
+        written = 0;
+        if (table_cut && cut_done == 1) words[written++] = {cut_high, low};
+        if (table_first) words[written++] = {first_high, low};
+        for (int j = 0; j < 3; j++) push_word_check(base + j, words[j], 32'hFFFF_FFFF, "table word after a cut write");
+        if (table_cut) steps.push_back(read_step(REG_SWITCH, old_switch, old_switch, 32'hFFFF_FFFF, "SWITCH after a cut table write"));
+        else steps.push_back(read_step(REG_SWITCH, old_switch, new_switch, 32'hFFFF_FFFF, "SWITCH after a cut write of it"));
+        steps.push_back(read_step(REG_ID, ENGINE_ID, ENGINE_ID, 32'hFFFF_FFFF, "ID after a cut write"));
+        run_steps();
+      end
+      $display("CUT clk %0.3f ns: first access after the reset acknowledged after %0.1f ns at most, bound %0.1f ns",
+               period_ns, longest, cut_access_limit_ns());
+    end
+    set_clk_period(run_period);
+  endtask
+
+  // A TABLE_HI write, an ALLOW write or an ALLOW read, with rst_n falling 3 to 11 clk cycles
+  // after cfg_req and staying low for 3 to 8 clk edges. Exactly one access is carried out,
+  // before the reset or after it on the reset values.
+  task automatic test_core_cut();
+    step_t       access;
+    logic [31:0] rdata;
+    logic [31:0] low;
+    logic [6:0]  high;
+    logic [38:0] word_zero;
+    logic [38:0] word_old;
+    logic [38:0] word_a;
+    logic [38:0] word_0;
+    logic [31:0] allow_old;
+    logic [31:0] allow_new;
+    int          kind;                   // 0 TABLE_HI write, 1 ALLOW write, 2 ALLOW read
+    int          fall;
+    int          low_edges;
+    int          a;
+    int          before_count;
+    int          after_count;
+    bit          done_before;
+    bit          done_after;
+    hd_stall_percent = 0;
+    sb_gap_percent = 0;
+    background_reads = 0;
+    before_count = 0;
+    after_count = 0;
+    word_zero = table_words[0];
+    for (int step = 0; step < CORE_CUT_STEPS; step++) begin
+      if (step < 54) begin
+        kind = 0;
+        fall = 3 + step / 6;
+        low_edges = 3 + step % 6;
+      end else begin
+        kind = 1 + (step - 54) % 2;
+        fall = 3 + (step - 54) / 2;
+        low_edges = 3 + (step * 5) % 6;
+      end
+      a = 10 + misc_random() % 1491;
+      low = misc_random();
+      high = 7'(misc_random()) | 7'h1;
+      if ({high, 32'h0} == word_zero) high = high ^ 7'h40;
+      word_old = ~{high, low};
+      allow_old = 32'h40 + step;
+      allow_new = 32'h80 + step;
+      if (kind == 0) begin
+        push_table_word(0, word_zero);
+        push_table_word(a, word_old);
+        steps.push_back(write_step(REG_TABLE_ADDR, a));
+        steps.push_back(write_step(REG_TABLE_LO, low));
+        access = write_step(REG_TABLE_HI, {25'h0, high});
+      end else begin
+        steps.push_back(write_step(REG_ALLOW, allow_old));
+        if (kind == 1) access = write_step(REG_ALLOW, allow_new);
+        else access = read_step(REG_ALLOW, allow_old, 32'd9, 32'hFFFF_FFFF, "");
+      end
+      run_steps();
+
+      while (reg_lock) @(posedge cfg_clk);
+      reg_lock = 1;
+      cfg_drive_point();
+      raise_request(access.we, access.addr, access.value);
+      repeat (fall) @(posedge clk);
+      reset_hold = low_edges;
+      core_resets++;
+      complete_request(rdata);
+      reg_lock = 0;
+
+      step_reads.delete();
+      if (kind == 0) begin
+        steps.push_back(read_step(REG_TABLE_ADDR, 0, 0, 32'h0, ""));
+        steps.push_back(read_step(REG_TABLE_HI, 0, 0, 32'h0, ""));
+        push_word_check(a, 0, 32'h0, "");
+        push_word_check(0, 0, 32'h0, "");
+        run_steps();
+        word_a = {step_reads[3][6:0], step_reads[2]};
+        word_0 = {step_reads[5][6:0], step_reads[4]};
+        done_before = step_reads[0] == 0 && step_reads[1] == 0 && word_a == {high, low} && word_0 == word_zero;
+        done_after = step_reads[0] == 1 && step_reads[1] == {25'h0, high} && word_0 == {high, 32'h0} && word_a == word_old;
+        before_count += done_before;
+        after_count += done_after;
+        check(done_before || done_after,
+              $sformatf("TABLE_HI write %h at word %0d (TABLE_LO %h), rst_n low %0d clk cycles after cfg_req for %0d edges: TABLE_ADDR %0d, TABLE_HI %h, word %0d %h (was %h), word 0 %h (was %h)",
+                        high, a, low, fall, low_edges, step_reads[0], step_reads[1], a, word_a, word_old, word_0, word_zero));
+      end else if (kind == 1) begin
+        steps.push_back(read_step(REG_ALLOW, 32'd9, allow_new, 32'hFFFF_FFFF, "ALLOW after a write cut by core reset"));
+      end else begin
+        check(rdata == allow_old || rdata == 32'd9,
+              $sformatf("read of ALLOW %h, rst_n low %0d clk cycles after cfg_req for %0d edges, returns %h",
+                        allow_old, fall, low_edges, rdata));
+      end
+      steps.push_back(read_step(REG_ID, ENGINE_ID, ENGINE_ID, 32'hFFFF_FFFF, "ID after core reset in an access"));
+      steps.push_back(read_step(REG_TABLE_ADDR, 0, 0, 32'hFFFF_FFFF, "TABLE_ADDR after core reset in an access"));
+      run_steps();
+    end
+    $display("CORE CUT table writes carried out before the reset %0d, after it %0d", before_count, after_count);
+  endtask
+
+  // With a descriptor pending, pwr_busy is low for exactly one cycle between two transport
+  // blocks. Judged in the low phase, ahead of the sample point.
+  task automatic busy_gap_monitor();
+    bit busy_before;
+    bit gap_open;
+    int pending_count;
+    busy_before = 0;
+    gap_open = 0;
+    forever begin
+      @(negedge clk);
+      #(clk_low_ns / 4);
+      if (!reset_seen || core_held) begin
+        for (int s = 0; s < sub_count; s++) begin
+          if (sub_strobe_edge[s] != 0) sub_gap_done[s] = 1;
+        end
+        busy_before = 0;
+        gap_open = 0;
+      end else begin
+        if (gap_open) check(pwr_busy === 1'b1, "pwr_busy low for more than one cycle between two transport blocks with one pending");
+        gap_open = 0;
+        if (busy_before && pwr_busy === 1'b0) begin
+          pending_count = 0;
+          for (int s = 0; s < sub_count; s++) begin
+            if (!sub_idle_take[s] && !sub_gap_done[s] && sub_strobe_edge[s] != 0 && sub_strobe_edge[s] <= cycle) begin
+              pending_count++;
+              sub_gap_done[s] = 1;
+            end
+          end
+          gap_open = pending_count > 0;
+        end
+        busy_before = pwr_busy === 1'b1;
+      end
+    end
+  endtask
+
+`ifdef BENCH_PROBES
+  // The shift table sees no write while the core is in reset. This probe reaches inside the
+  // design, so only make builds it (BENCH_PROBES), and sign-off's runs on RTL and netlists do not.
+  always @(negedge clk) begin
+    if (reset_seen && dut.reset === 1'b1 && dut.u_table_ram.ce === 1'b1 && dut.u_table_ram.we === 1'b1) begin
+      check(0, $sformatf("shift table written at word %0d while the core is in reset", dut.u_table_ram.addr));
+    end
+  end
+`endif
+
   // MAIN
   initial begin
     rst_n = 0;
@@ -2305,6 +2713,7 @@ module ldpc_engine_tb;
       submission_service();
       case_service();
       background_checker();
+      busy_gap_monitor();
       begin
         #(watchdog_cycles * period_ns);
         abort("watchdog: the run did not finish");
@@ -2329,6 +2738,8 @@ module ldpc_engine_tb;
       "cfg_reset":   test_cfg_reset();
       "realign":     test_realign();
       "registers":   test_registers();
+      "cfg_cut":     test_cfg_cut();
+      "core_cut":    test_core_cut();
       "case":        test_case();
       default:       abort({"unknown test ", test_name});
     endcase
