@@ -399,7 +399,7 @@ module ldpc_engine_tb;
   // descriptor strobe and ticks
   bit           strobe_request;
   int           strobe_when;              // one of the STROBE_ codes
-  bit           strobe_ticked;            // ticks in the strobe's cycle and the next, not counted
+  bit           strobe_ticked;            // ticks in the strobe's cycle and the next
   int           busy_gap_ticks;           // ticks sent in the next cycle with pwr_busy low after high
   bit           gap_busy_seen;            // pwr_busy seen high since a gap was armed
   bit           tick_next;
@@ -1234,6 +1234,7 @@ module ldpc_engine_tb;
   task automatic carry_out_submission(input int t, input int tag, input bit idle_take, input int when,
                                       input int ticks, input bit feed, input bit expect_out, output int s);
     longint deadline;
+    int remaining;
     int waited;
     if (sub_count >= MAX_SUBMISSIONS) abort("too many submissions");
     s = sub_count++;
@@ -1248,12 +1249,16 @@ module ldpc_engine_tb;
     sub_hd_seen[s] = 0;
     sub_done_edge[s] = 0;
     sub_background[s] = expect_out;
-    slack_choice(case_graph[t], case_lift[t], case_blocks[t], case_deadline[t], sub_groups[s], sub_budget[s], sub_miss[s]);
+
+    // a tick in the cycle that takes the descriptor counts in T
+    remaining = case_deadline[t];
+    if (remaining > 0 && ((idle_take && strobe_ticked) || (!idle_take && busy_gap_ticks > 0))) remaining--;
+    slack_choice(case_graph[t], case_lift[t], case_blocks[t], remaining, sub_groups[s], sub_budget[s], sub_miss[s]);
     sub_need[s] = need_cycles(case_graph[t], case_lift[t], case_blocks[t], sub_groups[s], sub_budget[s]);
-    sub_avail[s] = avail_cycles(case_deadline[t], sub_groups[s]);
+    sub_avail[s] = avail_cycles(remaining, sub_groups[s]);
     sub_start_limit[s] = start_cycles(case_graph[t], sub_groups[s]);
     $display("SUBMIT %0d: case %s block %0d tag %0d BG%0d Z=%0d B=%0d T=%0d ticks %0d: G %0d I %0d miss %b need %0d",
-             s, case_name, t, tag, case_graph[t] + 1, case_lift[t], case_blocks[t], case_deadline[t], ticks,
+             s, case_name, t, tag, case_graph[t] + 1, case_lift[t], case_blocks[t], remaining, ticks,
              sub_groups[s], sub_budget[s], sub_miss[s], sub_need[s]);
 
     deadline = longint'(case_deadline[t]) + ticks;
@@ -1590,15 +1595,15 @@ module ldpc_engine_tb;
       prepare_case(cases[i]);
       misses = 0;
       overruns = 0;
-      // ticks in the cycle of the strobe and the next are not counted, and most of these
-      // deadlines lie on a fit boundary
+      // a tick in the cycle of the strobe is not counted and one in the next, which takes the
+      // descriptor, is; most of these deadlines lie on a fit boundary
       for (int t = 0; t < case_tbs; t++) begin
         strobe_ticked = 1;
         run_blocks(t, t, 0);
         misses += sub_miss[sub_count - 1];
       end
-      // pending descriptors count their deadline down by the ticks they see, except one in the
-      // cycle in which they are taken
+      // pending descriptors count their deadline down by the ticks they see, the one in the
+      // cycle in which they are taken included
       for (int t = 0; t + 1 < case_tbs; t += 2) begin
         busy_gap_ticks = 1;
         gap_busy_seen = 0;
