@@ -27,3 +27,23 @@ synth-timing: $(SYNTH)/$(DESIGN).synth.v
 	@grep -E '^(tns|wns|worst slack|setup violations|hold violations)' $(SYNTH)/timing_func.rpt
 
 FORCE:
+
+# PWR_ OUTPUTS
+# The power controller may take pwr_busy from a single asynchronous sample, so every pwr_ pin
+# must come from one register through buffers, gated at most by the synchronized core reset.
+# The planted netlist decodes pwr_busy from three state bits and must be rejected for it.
+PWR_NETLIST ?= $(SYNTH)/$(DESIGN).synth.v
+PWR_LIBS    := $(wildcard $(foreach unit,AO INVBUF OA SIMPLE SEQ,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(unit)_*VT_SS_*.lib*)) \
+               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib
+
+.PHONY: check-pwr-outputs check-pwr-outputs-fail
+
+check-pwr-outputs: $(PWR_NETLIST)
+	$(PYTHON) scripts/check_pwr_outputs.py $(PWR_NETLIST) $(PWR_LIBS)
+
+check-pwr-outputs-fail:
+	@$(PYTHON) scripts/check_pwr_outputs.py tests/cases/pwr_outputs_decode.v $(PWR_LIBS) > $(BUILD)/pwr_outputs_decode.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(BUILD)/pwr_outputs_decode.log; \
+	  if [ $$status -eq 0 ]; then echo "pwr_outputs: the check passed the planted decode"; exit 1; fi; \
+	  grep -q '^FAIL pwr_busy: 3 registers' $(BUILD)/pwr_outputs_decode.log || { echo "pwr_outputs: the check failed for another reason"; exit 1; }; \
+	  echo "pwr_outputs: rejected as it must be"
