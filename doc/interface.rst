@@ -23,8 +23,8 @@ Ports
    * - ``rst_n``
      - in
      - async
-     - Core reset, active low. Synchronized inside; it takes effect two ``clk`` edges after it
-       falls and is released two edges after it rises.
+     - Core reset, active low, synchronized inside by two flops. Its edges are given under
+       Resets.
    * - ``cfg_clk``
      - in
      - \-
@@ -107,7 +107,9 @@ Ports
    * - ``pwr_target[2:0]``
      - out
      - clk
-     - Group count chosen for the current transport block, 0 when idle.
+     - Group count G of the current transport block, from its first group step (the rise of
+       ``pwr_groups[0]``) until stepping off ends, one cycle before ``pwr_busy`` falls. It is 0
+       at all other times, so also from the take to the first step.
    * - ``pwr_busy``
      - out
      - clk
@@ -116,7 +118,8 @@ Ports
    * - ``pwr_miss``
      - out
      - clk
-     - The current transport block did not fit its deadline at four groups.
+     - The current transport block is flagged as a miss. It changes in the same cycles as
+       ``pwr_target``.
    * - ``cfg_req``
      - in
      - cfg_clk
@@ -253,11 +256,23 @@ if it exceeds I_max. G is the smallest of
 need(G, I) <= avail(G). If no G fits, the block is a miss: G = 4 and I is the largest budget
 from 1 to I_max that fits at four groups, or 1 if none does. If ``FORCE.groups`` is 1 to 4, G
 is that value, and the block is a miss when need(G, I_min) > avail(G), with I chosen as for a
-miss at that G. FORCE values 5 to 7 are read as 0. A transport block that is not flagged as a
-miss ends within its deadline as long as WORK, ALLOW and FIXED bound the engine's real cycles,
-which their reset values do (specification, Iteration cycles) and the host must keep when it
-writes them. The engine must start loading the first
-code block no later than U(G) cycles after it takes the descriptor.
+miss at that G. FORCE values 5 to 7 are read as 0.
+
+A transport block that is not flagged as a miss ends within its deadline when these hold:
+
+- START, WORK, ALLOW and FIXED bound the engine's real cycles. Their reset values do
+  (specification, Iteration cycles), and the host must keep that when it writes them.
+- START is at least the cycles from the take to the first group step. That is 650 for BG1,
+  where the table preparation bounds it (2E + 15 = 647 cycles for E = 316 edges, then three
+  to the step), and 419 for BG2, where the longest calculation bounds it (416 cycles, against
+  409 for the preparation).
+- Every code block's beats reach the engine at one a cycle from the first cycle in which the
+  engine raises ``sb_ready`` for it, and no beats are discarded and no load is restarted ahead
+  of the block or inside it.
+
+Otherwise a block can end late without a miss flag. For example, the beats of a descriptor
+dropped as an overrun, which the engine discards one a cycle, delay the next transport block's
+load.
 
 Registers
 ---------
@@ -280,17 +295,21 @@ unused address returns 0, and a write to it has no effect. Reset values are the 
    * - 0x01
      - STATUS
      - RO
-     - [0] busy, [1] descriptor pending, [5:2] groups on, [8:6] target G, [9] miss of the
-       current or last transport block, [10] decoding.
+     - [0] busy, [1] descriptor pending, [5:2] groups on, [8:6] target G as on
+       ``pwr_target``, [9] miss flag, which changes when a calculation ends and shows the
+       previous transport block's flag until then, [10] decoding, set while the decode core
+       works on a code block, from the end of its load to the start of its unload.
    * - 0x02
      - ERRORS
      - RW1C
      - [0] overrun, [1] descriptor dropped as malformed, [2] table access while busy,
-       [3] miss. Write 1 to clear a bit. An event in the cycle of the clearing write wins.
+       [3] miss, set when the calculation ends. Write 1 to clear a bit. An event in the cycle
+       of the clearing write wins.
    * - 0x03
      - COUNTS
      - RO
-     - [7:0] overruns, [15:8] misses, both saturating at 255.
+     - [7:0] overruns, [15:8] misses (counted when the calculation ends), both saturating at
+       255.
    * - 0x04
      - ITER
      - RW
@@ -364,15 +383,17 @@ unused address returns 0, and a write to it has no effect. Reset values are the 
    * - 0x32
      - LAST_BUDGET
      - RO
-     - [4:0] iteration budget I of the current or last transport block, [10:8] its G (reset 0).
+     - [4:0] iteration budget I and [10:8] G of the last calculation, set when it ends
+       (reset 0).
 
 A write to TABLE_HI or TABLE_READ while STATUS.busy is set is dropped and sets ERRORS.table,
 because the engine itself reads and writes the table while busy. Every other register can be
 read and written at any time. ITER, GATE_STEP, ALLOW, FIXED, SWITCH, FORCE, START, CYCLE_TIME and
 WORK are read by the slack calculation when it starts, so a write during a transport block takes
-effect with the next one. A write to one of them while the calculation runs (at most 420
-cycles) is held until it ends, and its acknowledge is delayed by as much. The longest
-calculation is a miss at four groups with ITER.max at 31, which takes 418 cycles.
+effect with the next one. A write to 0x04 to 0x0B or 0x10 to 0x1F, the unused 0x14 to 0x17
+included, while the calculation runs is held until it ends, and its acknowledge is delayed by
+as much. The longest calculation is a miss at four groups with ITER.max at 31, which takes 418
+cycles for BG1 and 416 for BG2.
 
 Register port
 -------------
@@ -382,7 +403,10 @@ and ``cfg_wdata`` stable, the engine performs the access in the core domain and 
 ``cfg_ack``, the host lowers ``cfg_req``, and the engine then lowers ``cfg_ack``. A new request
 may start in the cycle after ``cfg_ack`` is seen low. ``cfg_ack`` rises at most four
 ``cfg_clk`` cycles plus three ``clk`` cycles after ``cfg_req``, unless the write is held by the
-slack calculation.
+slack calculation. The first access after a register-port reset waits until the port has
+drained (Resets), and its ``cfg_ack`` rises at most eight ``cfg_clk`` cycles plus eight ``clk``
+cycles after ``cfg_req``. Both bounds count ``clk`` cycles, so they hold at every ``clk`` rate,
+and an access waits while ``clk`` is stopped.
 
 Resets
 ------
@@ -396,27 +420,33 @@ Each domain's reset acts on that domain alone.
    * - Case
      - Outcome
    * - Core reset (``rst_n`` low)
-     - Every core register returns to its reset value. A transport block in progress and a
-       pending descriptor are lost. ``sb_ready``, ``hd_valid`` and ``pwr_busy`` go low and
-       ``pwr_groups`` reads 0. A code block half sent on ``hd_`` is not finished. The shift table
-       keeps its contents, since it is an SRAM.
+     - Inputs of the ``clk`` domain sampled at the first two rising ``clk`` edges after
+       ``rst_n`` falls are taken and then lost, because the synchronized reset acts from the
+       third edge on. ``sb_ready``, ``hd_valid`` and the ``pwr_`` outputs are gated by that
+       reset and go low after the second edge. Every core register returns to its reset value,
+       and a transport block in progress and a pending descriptor are lost. A code block half
+       sent on ``hd_`` is not finished. The shift table keeps its contents, since it is an
+       SRAM.
    * - Register access during core reset
      - Not acknowledged while the core is in reset. It is carried out when the core leaves
        reset, on the reset register values.
    * - Register-port reset (``cfg_rst_n`` low)
-     - ``cfg_ack`` goes low and stays low. An access that has reached the core domain completes
-       there and its acknowledge is discarded. Decoding is not affected.
+     - ``cfg_ack`` goes low and stays low, and the request to the core is withdrawn. An access
+       that has reached the core domain completes there and its acknowledge is discarded.
+       After the reset the port drains: it sends no request until the core reports that it
+       sees neither the withdrawn request nor an answer to it. Decoding is not affected.
    * - First ``cfg_clk`` cycle after register-port reset
-     - A request raised in that cycle is carried out normally.
+     - The cycle that ends at the third rising ``cfg_clk`` edge after ``cfg_rst_n`` rises. A
+       request raised in it is carried out once the port has drained.
    * - First ``clk`` cycle after core reset
-     - ``tmr_valid`` is taken, ``sb_ready`` is low and ``hd_valid`` is low.
+     - The cycle that ends at the third rising ``clk`` edge after ``rst_n`` rises. A strobe on
+       ``tmr_valid`` in it is taken, and ``sb_ready`` and ``hd_valid`` are low.
 
 Where requests meet
 -------------------
 
 These tables give the outcome wherever two requests can meet on one register, memory, stream or
-the descriptor register, and say where the order is free. Cycles are ``clk`` cycles. Where the
-RTL and the intent differ, the row says so as an open point and gives what the RTL does.
+the descriptor register, and say where the order is free. Cycles are ``clk`` cycles.
 
 .. list-table:: Descriptors and ticks
    :header-rows: 1
@@ -445,16 +475,14 @@ RTL and the intent differ, the row says so as an open point and gives what the R
    * - Tick in the cycle of the strobe
      - Not counted.
    * - Tick in the cycle in which the descriptor is taken
-     - Not counted in T. T is ``tmr_deadline`` less the ticks from the cycle after the strobe
-       to the cycle before the one that takes it, so for an idle engine T is ``tmr_deadline``.
-       Open point: the intent is the deadline that remains when the calculation starts, which
-       would count this tick too. The RTL registers the tick before counting it and misses
-       it, so T can be one tick high.
+     - Counted in T. T is ``tmr_deadline`` less the ticks from the cycle after the strobe to
+       the cycle that takes it, both included, so for an idle engine a tick in the cycle after
+       the strobe is counted.
    * - Strobe while the core is in reset
      - Ignored. Nothing is recorded.
    * - Strobe in the cycle ``rst_n`` falls, or the next
-     - Taken, and lost when the reset takes effect two edges after the fall, as any pending or
-       current descriptor is.
+     - Taken, and lost at the third edge after the fall, as any pending or current descriptor
+       is.
    * - Strobe in the first cycle after core reset
      - Taken as for an idle engine.
 
@@ -468,9 +496,10 @@ RTL and the intent differ, the row says so as an open point and gives what the R
        transport block runs
      - Used from the next calculation on. A pending descriptor is calculated when it is taken,
        so it uses the values of that cycle, not those of its strobe.
-   * - Such a write while the calculation runs
-     - Held until the calculation ends, with its acknowledge. Reads, and writes of other
-       registers, are not held.
+   * - Write to 0x04 to 0x0B or 0x10 to 0x1F (0x14 to 0x17 included) while the calculation
+       runs
+     - Held until the calculation ends, with its acknowledge. Reads, and writes to other
+       addresses, are not held.
    * - Such a write and a descriptor strobe close together
      - Order free. The write is used by this transport block if it reaches the core by the
        cycle in which the descriptor is taken, otherwise by the next. The port does not show
@@ -511,17 +540,15 @@ RTL and the intent differ, the row says so as an open point and gives what the R
      - Carried out after the reset on the reset values. A TABLE_HI write therefore writes
        {TABLE_HI, 0} to word 0 and leaves TABLE_ADDR at 1.
    * - Access that the core carries out in the cycle before its reset takes effect
-     - Open point. The reset clears the core's answer within one cycle, and if the port has
-       not seen it, the request is still up after the reset and the access is carried out a
-       second time on the reset values. The intent is one access. Only TABLE_HI and TABLE_READ
-       are affected: a TABLE_HI write is then written a second time, as {TABLE_HI, 0} at
-       word 0. A TABLE_HI request that is in the core while the reset lasts also writes the
-       table in every reset cycle, first at the old TABLE_ADDR and then at word 0, because
-       the table enable is not gated by the reset. The host should not reset the core during a
-       table load.
+     - Carried out once. The core keeps its answer through the reset while the request is up,
+       so the port acknowledges it and the access is not repeated.
+   * - Access in the core while it is in reset
+     - Not carried out until the reset ends, for every register, so the shift table is not
+       written during a reset. A table load that a core reset interrupts must start again
+       from TABLE_ADDR = 0, since TABLE_ADDR returns to 0.
    * - Access cut by a register-port reset
-     - As in Resets: completed in the core if it got there, else not carried out, so the
-       register holds its old or its new value.
+     - As in Resets: completed once in the core if it got there, else not carried out, so the
+       register holds its old or its new value. The next access gets its own answer.
 
 The bench checks these rows in its runs:
 
