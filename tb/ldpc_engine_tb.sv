@@ -1234,7 +1234,7 @@ module ldpc_engine_tb;
   task automatic carry_out_submission(input int t, input int tag, input bit idle_take, input int when,
                                       input int ticks, input bit feed, input bit expect_out, output int s);
     longint deadline;
-    int remaining;
+    bit take_tick;
     int waited;
     if (sub_count >= MAX_SUBMISSIONS) abort("too many submissions");
     s = sub_count++;
@@ -1249,19 +1249,18 @@ module ldpc_engine_tb;
     sub_hd_seen[s] = 0;
     sub_done_edge[s] = 0;
     sub_background[s] = expect_out;
-
-    // a tick in the cycle that takes the descriptor counts in T
-    remaining = case_deadline[t];
-    if (remaining > 0 && ((idle_take && strobe_ticked) || (!idle_take && busy_gap_ticks > 0))) remaining--;
-    slack_choice(case_graph[t], case_lift[t], case_blocks[t], remaining, sub_groups[s], sub_budget[s], sub_miss[s]);
+    slack_choice(case_graph[t], case_lift[t], case_blocks[t], case_deadline[t], sub_groups[s], sub_budget[s], sub_miss[s]);
     sub_need[s] = need_cycles(case_graph[t], case_lift[t], case_blocks[t], sub_groups[s], sub_budget[s]);
-    sub_avail[s] = avail_cycles(remaining, sub_groups[s]);
+    sub_avail[s] = avail_cycles(case_deadline[t], sub_groups[s]);
     sub_start_limit[s] = start_cycles(case_graph[t], sub_groups[s]);
     $display("SUBMIT %0d: case %s block %0d tag %0d BG%0d Z=%0d B=%0d T=%0d ticks %0d: G %0d I %0d miss %b need %0d",
-             s, case_name, t, tag, case_graph[t] + 1, case_lift[t], case_blocks[t], remaining, ticks,
+             s, case_name, t, tag, case_graph[t] + 1, case_lift[t], case_blocks[t], case_deadline[t], ticks,
              sub_groups[s], sub_budget[s], sub_miss[s], sub_need[s]);
 
-    deadline = longint'(case_deadline[t]) + ticks;
+    // A tick in the cycle that takes the descriptor counts in T, so the strobe carries one tick
+    // more and T is the case's deadline.
+    take_tick = (idle_take && strobe_ticked) || (!idle_take && busy_gap_ticks > 0);
+    deadline = longint'(case_deadline[t]) + ticks + take_tick;
     if (case_deadline[t] == 0 && ticks > 1) deadline = ticks / 2;
     if (deadline > 20'hFFFFF) abort("deadline plus ticks exceeds 20 bits");
 
