@@ -77,7 +77,8 @@
       "+test=realign",
       "+test=registers",
       "+test=small +seed=2",
-      "+test=realign +seed=3"
+      "+test=realign +seed=3",
+      "+test=cuts"
     ]
   },
   "spec": "doc/spec.rst",

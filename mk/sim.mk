@@ -15,7 +15,7 @@ DESIGN_FILES := $(wildcard rtl/*.v)
 endif
 DESIGN_INC   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))' 2>/dev/null || echo rtl)
 BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null || echo 0.941)
-BENCH_DEFAULT_RUNS := +test=workload,+test=groups,+test=small,+test=slack,+test=descriptors,+test=core_reset,+test=cfg_reset,+test=realign,+test=registers,+test=small +seed=2,+test=realign +seed=3
+BENCH_DEFAULT_RUNS := +test=workload,+test=groups,+test=small,+test=slack,+test=descriptors,+test=core_reset,+test=cfg_reset,+test=realign,+test=registers,+test=small +seed=2,+test=realign +seed=3,+test=cuts
 
 # LOCAL MODELS
 # The RTL instantiates the kit's clock-gate cell, whose model the kit provides.

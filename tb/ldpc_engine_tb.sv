@@ -2255,8 +2255,9 @@ module ldpc_engine_tb;
     sample_ns = clk_high_ns / 2 + clk_low_ns / 2;
   endtask
 
+  // the request is raised at a drive point and cfg_ack seen at a sample point
   function automatic real cut_access_limit_ns();
-    return CUT_ACCESS_CYCLES * (CFG_PERIOD_NS + period_ns) + CFG_SAMPLE_NS;
+    return CUT_ACCESS_CYCLES * (CFG_PERIOD_NS + period_ns) + CFG_SAMPLE_NS - CFG_DRIVE_NS;
   endfunction
 
   // An access cut by cfg_rst_n low for two cfg_clk edges, delay_cycles after its request, then
@@ -2583,7 +2584,8 @@ module ldpc_engine_tb;
   // design, so only make builds it (BENCH_PROBES), and sign-off's runs on RTL and netlists do not.
   always @(negedge clk) begin
     if (reset_seen && dut.reset === 1'b1 && dut.u_table_ram.ce === 1'b1 && dut.u_table_ram.we === 1'b1) begin
-      check(0, $sformatf("shift table written at word %0d while the core is in reset", dut.u_table_ram.addr));
+      check(0, $sformatf("shift table written at word %0d while the core is in reset (table_to_prep %b, table_to_decoder %b)",
+                         dut.u_table_ram.addr, dut.table_to_prep, dut.table_to_decoder));
     end
   end
 `endif
@@ -2744,6 +2746,7 @@ module ldpc_engine_tb;
       "registers":   test_registers();
       "cfg_cut":     test_cfg_cut();
       "core_cut":    test_core_cut();
+      "cuts":        begin test_cfg_cut(); test_core_cut(); end
       "case":        test_case();
       default:       abort({"unknown test ", test_name});
     endcase
