@@ -564,13 +564,13 @@ The bench checks these rows in its runs:
 - ``registers``: TABLE_HI writes during the preparation and during the decode, TABLE_READ
   during the decode, and a TABLE_HI write raised during core reset.
 - ``core_reset`` and ``cfg_reset``: the rows of Resets, in load, decode and unload.
-- ``cuts``: a register-port reset that cuts a write held by the calculation, at eight points
-  around the calculation's end, and one that cuts a write to an idle engine in the first four
-  ``cfg_clk`` cycles of its request, each at ``clk`` periods of 941, 1,882, 3,764 and
-  5,000 ps. The access raised in the first ``cfg_clk`` cycle after the reset is a read or a
-  TABLE_HI write, and its acknowledge time is held to the bound under Register port. Then a
-  TABLE_HI write, an ALLOW write and an ALLOW read with ``rst_n`` falling 3 to 11 cycles
-  after ``cfg_req`` and low for 3 to 8 edges.
+- ``cuts``: a register-port reset that cuts a write held by the calculation, at six points
+  one ``cfg_clk`` cycle apart around the calculation's end, and one that cuts a write to an
+  idle engine in the first four ``cfg_clk`` cycles of its request, each at ``clk`` periods of
+  941, 1,882, 3,764 and 5,000 ps. The access raised in the first ``cfg_clk`` cycle after the
+  reset is a read or a TABLE_HI write, and its acknowledge time is held to the bound under
+  Register port. Then a TABLE_HI write, an ALLOW write and an ALLOW read with ``rst_n``
+  falling 3 to 11 cycles after ``cfg_req`` and low for 3 to 8 edges.
 
 These are not checked by a bench run: an ERRORS clear in the cycle of an event, a strobe in the
 cycle before the pending one is taken, and the two rows whose order is free. Each needs a

@@ -2184,7 +2184,7 @@ module ldpc_engine_tb;
   // Bound on the first access after a register-port reset that cut an access, from cfg_req to
   // the sample point that sees cfg_ack, in cfg_clk cycles and as many clk cycles.
   localparam int CUT_ACCESS_CYCLES = 8;
-  localparam int CUT_HELD_STEPS    = 24;      // cut points across the end of the calculation
+  localparam int CUT_HELD_STEPS    = 24;      // six cut points around the calculation's end, four phases each
   localparam int CUT_IDLE_STEPS    = 16;
   localparam int CORE_CUT_STEPS    = 72;
 
