@@ -4,6 +4,8 @@ BENCH_TOP    := ldpc_engine_tb
 BENCH_SOURCE := tb/ldpc_engine_tb.sv
 BENCH_JOBS   := 4
 BENCH_PLUSARGS ?=
+# The probes reach inside the design, which sign-off's bench must not, so only make builds them.
+BENCH_DEFINES ?= -DBENCH_PROBES
 KIT_VERILOG  := $(FLOW_HOME)/platforms/asap7/verilog
 
 # design files and run list from design.json once it exists
@@ -13,7 +15,7 @@ DESIGN_FILES := $(wildcard rtl/*.v)
 endif
 DESIGN_INC   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))' 2>/dev/null || echo rtl)
 BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null || echo 0.941)
-BENCH_DEFAULT_RUNS := +test=workload,+test=groups,+test=small,+test=slack,+test=descriptors,+test=core_reset,+test=cfg_reset,+test=realign,+test=registers,+test=small +seed=2,+test=realign +seed=3
+BENCH_DEFAULT_RUNS := +test=workload,+test=groups,+test=small,+test=slack,+test=descriptors,+test=core_reset,+test=cfg_reset,+test=realign,+test=registers,+test=small +seed=2,+test=realign +seed=3,+test=cuts
 
 # LOCAL MODELS
 # The RTL instantiates the kit's clock-gate cell, whose model the kit provides.
@@ -31,7 +33,7 @@ $(BENCH_DIR)/models/%.v: $(KIT_VERILOG)/%.v
 
 $(BENCH_DIR)/$(BENCH_TOP): $(BENCH_SOURCE) $(DESIGN_FILES) $(BENCH_MODELS) $(RAM_MODELS)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module $(BENCH_TOP) \
+	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module $(BENCH_TOP) $(BENCH_DEFINES) \
 	  -Mdir $(BENCH_DIR)/obj -o $(abspath $@) $(addprefix -I,$(DESIGN_INC)) \
 	  $(BENCH_SOURCE) $(DESIGN_FILES) $(BENCH_MODELS) $(RAM_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
