@@ -499,7 +499,9 @@ module ldpc_engine (
   endgenerate
 
   // SHIFT TABLE
-  wire        table_ce = table_to_prep ? prep_table_ce : (table_to_decoder ? decoder_table_ce : host_table_ce);
+  // The table keeps its contents through a core reset, so no unit reaches it while the reset
+  // is high, also in the first reset cycle, before the units' own registers have reset.
+  wire        table_ce = (table_to_prep ? prep_table_ce : (table_to_decoder ? decoder_table_ce : host_table_ce)) & ~reset;
   wire        table_we = table_to_prep ? prep_table_we : (~table_to_decoder & host_table_we);
   wire [10:0] table_addr = table_to_prep ? prep_table_addr : (table_to_decoder ? decoder_table_addr : host_table_addr);
   wire [38:0] table_wdata = table_to_prep ? prep_table_wdata : host_table_wdata;
