@@ -144,7 +144,7 @@ own-power: $(OWN_POWER)/load.activity $(OWN_POWER)/idle.activity
 
 # ALL OWN CHECKS
 # Every check runs, and the target fails if any of them failed.
-OWN_CHECK_TARGETS := own-scan own-reset-x own-vt own-outline own-skew own-power
+OWN_CHECK_TARGETS := own-scan own-reset-x own-vt own-outline own-skew own-power check-pwr-outputs
 
 own-checks:
 	@failed=""; \
@@ -212,3 +212,4 @@ own-checks-fail: $(OWN_BAD)/vt.odb $(OWN_BAD)/outline.odb $(OWN_BAD)/skew.odb $(
 	$(call own_expect_failure,$(MAKE) --no-print-directory own-reset-x OWN_RESET_RTL="$(filter-out rtl/gating_sequencer.v,$(OWN_RTL)) $(OWN_BAD)/rtl/gating_sequencer.v",reset_x,^unknown at .* pwr_miss x)
 	$(call own_expect_failure,POWER_DB=$(OWN_LAYOUT_DB) POWER_SDC=$(OWN_SDC) POWER_LOAD_ACTIVITY=$(OWN_POWER)/load.activity POWER_IDLE_ACTIVITY=$(OWN_POWER)/load.activity $(OWN_OPENROAD) scripts/check_idle_power.tcl,idle_power,^FAIL idle_power: idle)
 	$(call own_expect_failure,SCAN_NETLIST=$(OWN_BAD)/netlist.v SCAN_CHAINS=$(OWN_CHAINS) MODEL_DIR=$(OWN_MODELS) SCAN_DIR=$(OWN_BAD)/scan tclsh scripts/scan_shift.tcl,scan_shift,^chain 2: FAIL)
+	$(MAKE) --no-print-directory check-pwr-outputs-fail
