@@ -294,5 +294,6 @@ and ``make regress`` decodes all 51 lifting sizes of both graphs.
        a random write (START_BG2 and TABLE_HI in two of 12 seeds, with and without the gate).
      - serious
      - The integration notes now require the core reset to stay low until the register-port
-       reset has been low for two ``cfg_clk`` edges. The RTL is unchanged.
+       reset has been low for three ``cfg_clk`` edges and ``clk`` has run three more edges. The
+       RTL clears the request at the port's third reset edge.
      - Not covered by a bench run: the bench's power-on reset holds both resets for 12 edges.

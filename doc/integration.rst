@@ -288,9 +288,10 @@ transfer while the logic behind it is in reset.
 At power-up we expect this order:
 
 1. Both clocks run, and both resets are held low for at least two edges of each clock.
-   ``rst_n`` must stay low until ``cfg_rst_n`` has been low for two ``cfg_clk`` edges,
-   because the register port's request level powers up unknown and a core that leaves reset
-   first can carry it out as a write.
+   ``rst_n`` must stay low until ``cfg_rst_n`` has been low for three ``cfg_clk`` edges and
+   ``clk`` has then run three more edges, because the register port's request level powers
+   up unknown. The port clears it at the third edge, and the core needs two more ``clk``
+   edges to see it low. A core that leaves reset first can carry it out as a write.
 2. The resets are released, in either order. A register access raised while the core is in
    reset is not acknowledged until the core leaves reset, and is then carried out on the
    reset values.
@@ -307,7 +308,8 @@ the reset values.
 
 A register-port reset in operation drops ``cfg_ack``. An access that has already reached the
 core completes there without an acknowledge, so the host reads the register back before it
-repeats a write. A request raised in the first ``cfg_clk`` cycle after the reset is carried
+repeats a write. The host lowers ``cfg_req`` while ``cfg_rst_n`` is low, because a request
+still high after the reset is taken as a new access. A request raised in the first ``cfg_clk`` cycle after the reset is carried
 out once the port has drained the withdrawn one, which delays its acknowledge (interface
 description, Register port). Decoding is not affected.
 

@@ -405,8 +405,12 @@ may start in the cycle after ``cfg_ack`` is seen low. ``cfg_ack`` rises at most 
 ``cfg_clk`` cycles plus three ``clk`` cycles after ``cfg_req``, unless the write is held by the
 slack calculation. The first access after a register-port reset waits until the port has
 drained (Resets), and its ``cfg_ack`` rises at most eight ``cfg_clk`` cycles plus eight ``clk``
-cycles after ``cfg_req``. Both bounds count ``clk`` cycles, so they hold at every ``clk`` rate,
-and an access waits while ``clk`` is stopped.
+cycles after ``cfg_req``. A reset that falls while an earlier drain is still under way adds up
+to three ``cfg_clk`` cycles plus three ``clk`` cycles, since the new drain first waits for the
+core's report of the earlier one to fall. The bounds count ``clk`` cycles, so they hold at
+every ``clk`` rate, and an access waits while ``clk`` is stopped. They assume that each
+synchronizer takes a change at the first edge after it, and each later capture adds one cycle
+of its clock.
 
 Resets
 ------
@@ -431,7 +435,8 @@ Each domain's reset acts on that domain alone.
      - Not acknowledged while the core is in reset. It is carried out when the core leaves
        reset, on the reset register values.
    * - Register-port reset (``cfg_rst_n`` low)
-     - ``cfg_ack`` goes low and stays low, and the request to the core is withdrawn. An access
+     - ``cfg_ack`` goes low and stays low, and the request to the core is withdrawn. The host
+       lowers ``cfg_req``, since a request still high after the reset is a new access. An access
        that has reached the core domain completes there and its acknowledge is discarded.
        After the reset the port drains: it sends no request until the core reports that it
        sees neither the withdrawn request nor an answer to it. Decoding is not affected.

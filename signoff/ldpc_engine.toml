@@ -43,12 +43,12 @@ reason = "register-port request level, held until the core answers; a port reset
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_file.answer"]
-reason = "core answer level, held until the core has seen the request withdrawn, also through a core reset"
+reason = "core answer level, held until the core has seen the request withdrawn, also through a core reset; the answer to a request cut by a port reset may last one clk cycle, and the drain does not rely on the port seeing it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.flush"]
-reason = "register-port drain level, raised after every port reset once the request has fallen, and held until the core reports request and answer low"
+reason = "register-port drain level, raised after every port reset once the request has fallen, and held until the core reports request and answer low or a further port reset drops it, after which no request goes out until the report has fallen and a new drain has ended"
 
 [[crossing]]
 scheme = "synchroniser"
