@@ -23,6 +23,15 @@ or the reason for none, and the test or run that covers it.
   two-edge resets. The comparison harnesses are not kept in the project. Neither review found
   a functional fault, and the gate moves neither the write-choice window, the freeze nor the
   hazard schedule.
+- Rows RP-1 to RP-3 come from a review of the register port's drain after a port reset, the
+  core's rule of no access during its reset, ``pwr_busy`` from a register and the tick at the
+  take. The review read the requirements, the interface description, the integration notes
+  and the change, and drove the register port and register file in harnesses of its own at
+  ``clk`` periods from 0.941 to 12 ns against 4 ns, with phases swept, ``clk`` stopped during
+  drains and synchronizers that capture a change one edge late (1,960 runs, about 530,000
+  accesses, 26,000 of them cut by a port reset). It found no access carried out twice, no
+  stale answer taken and no table write during a core reset. The harnesses are not kept in
+  the project.
 
 Bench runs are named as in the testbench (workload, groups, small, slack, descriptors,
 core_reset, realign, registers). The cycle model is the one in the reference model,
@@ -297,3 +306,27 @@ and ``make regress`` decodes all 51 lifting sizes of both graphs.
        reset has been low for three ``cfg_clk`` edges and ``clk`` has run three more edges. The
        RTL clears the request at the port's third reset edge.
      - Not covered by a bench run: the bench's power-on reset holds both resets for 12 edges.
+   * - RP-1
+     - Power-up with the port's request level high and the core reset released as soon as the
+       register-port reset had been low for two ``cfg_clk`` edges: the port clears the request
+       at its third edge and the core sees that two ``clk`` edges later, so a core out of reset
+       carried out a write (FIXED read 0 after reset at 0.941 ns, 13 of 300 random power-ups).
+     - moderate
+     - The power-up order in the integration notes holds the core reset three ``cfg_clk``
+       edges and three more ``clk`` edges (EG-3).
+     - Not covered by a bench run, as EG-3.
+   * - RP-2
+     - A second port reset that falls while a drain is under way, at ``clk`` 12 ns with edges
+       that coincide: the new drain waits for the core's report of the earlier one to fall,
+       and the next access was acknowledged after 139 ns against a stated 128 ns.
+     - minor
+     - The interface description's bound adds up to three ``cfg_clk`` plus three ``clk`` cycles
+       for this case, and states that it assumes first-edge synchronizer captures.
+     - cuts (one reset per cut, its bound); the second reset is not covered by a bench run.
+   * - RP-3
+     - A host that keeps ``cfg_req`` high through a port reset: after the drain the port takes
+       it as a new access, so a cut write that the core had carried out is carried out again.
+     - minor
+     - The interface description and integration notes require the host to lower ``cfg_req``
+       while ``cfg_rst_n`` is low.
+     - Not covered by a bench run: the bench follows the rule.
