@@ -900,7 +900,7 @@ module ldpc_engine_tb;
     while (cfg_ack !== 1'b1) begin
       cfg_sample_point();
       if (!core_held && rst_n) waited++;
-      if (waited > ACK_TIMEOUT) abort($sformatf("no cfg_ack for an access to register 0x%02h (cfg_we %b)", cfg_addr, cfg_we));
+      if (waited > ack_timeout()) abort($sformatf("no cfg_ack for an access to register 0x%02h (cfg_we %b)", cfg_addr, cfg_we));
     end
     ack_seen_ns = $realtime;
     rdata = cfg_rdata;
@@ -2176,6 +2176,292 @@ module ldpc_engine_tb;
     reg_expect(REG_LAST_BUDGET, 32'hFFFF_FFFF, 32'h0, "LAST_BUDGET after core reset");
   endtask
 
+  // SLOW CLOCK RATES AND SHORT STREAMS
+  localparam real SLOWEST_PERIOD_NS = 3.764;  // clk at one group
+
+  string test_list [$];                  // +test=NAME,NAME runs the tests in turn
+
+  function automatic void split_tests(input string names);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names.getc(i) == 8'h2C) begin
+        if (i > from) test_list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // A held write waits for the slack calculation, which takes longer in cfg_clk cycles at a slow clk.
+  function automatic int ack_timeout();
+    return ACK_TIMEOUT + $rtoi($ceil(CALCULATION_CYCLES * period_ns / CFG_PERIOD_NS));
+  endfunction
+
+  // a core reset between two tests of one run, and the bench settings back to their defaults
+  task automatic between_tests(input string name);
+    next_case_reset();
+    hd_stall_percent = 20;
+    sb_gap_percent = 10;
+    status_hold_cycles = 0;
+    hd_force = -1;
+    idle_noise = 1;
+    background_reads = 1;
+    check_need = 0;
+    strobe_ticked = 0;
+    busy_gap_ticks = 0;
+    gate_step_now = 8;
+    time_base_on = 0;
+    $display("TEST %s", name);
+  endtask
+
+  // TICK TIME BASE
+  // Ticks of a fixed-rate time base, each sent as a one-cycle pulse at the drive point after it
+  // falls due. A tick due in a strobe cycle or in the cycle that takes a pending descriptor is
+  // sent one cycle later, and the base keeps its period from there. The count in those two
+  // cycles has rules of its own, which the slack run checks.
+  bit     time_base_on;
+  real    tick_period_ns;
+  real    tick_due_ns;
+  longint tick_cycles [$];               // cycle of every tick sent
+  bit     take_watch;                    // a pending descriptor waits to be taken
+  int     ticks_at_take;
+
+  task automatic time_base();
+    forever begin
+      @(posedge clk);
+      #(drive_ns + sample_ns / 4);
+      if (take_watch && !core_held && pwr_busy === 1'b0) begin
+        take_watch = 0;
+        ticks_at_take = tick_cycles.size();
+      end else if (time_base_on && $realtime >= tick_due_ns && !tmr_valid && !tmr_tick) begin
+        tmr_tick = 1;
+        tick_cycles.push_back(cycle);
+        tick_due_ns = $realtime + tick_period_ns - period_ns / 2;
+      end
+    end
+  endtask
+
+  // ticks sent after cycle first and before cycle last
+  function automatic int ticks_between(input longint first, input longint last);
+    int count;
+    count = 0;
+    foreach (tick_cycles[i]) begin
+      if (tick_cycles[i] > first && tick_cycles[i] < last) count++;
+    end
+    return count;
+  endfunction
+
+  // smallest deadline in ticks at which G groups fit with I_min
+  function automatic longint fit_ticks(input int graph, input int z, input int blocks, input int g);
+    longint period;
+    period = shadow_cycle_time[g] == 0 ? 1 : shadow_cycle_time[g];
+    return shadow_switch + (need_cycles(graph, z, blocks, g, iter_min()) * period + 255) / 256;
+  endfunction
+
+  // clk stays at this run's period and ticks come at twice the slowest clk period. A descriptor
+  // is pending while the ticks arrive, and its T is then put one tick below and at the G = 1 fit
+  // boundary, so one tick lost or counted twice changes its G.
+  task automatic test_ticks();
+    int     s_busy;
+    int     s_pending;
+    int     cycle_time;
+    int     spacing;
+    int     hold;
+    int     tail;
+    int     strobe_ticks;
+    int     late;
+    longint fit;
+    longint deadline;
+    longint counted;
+    longint strobe_cycle;
+    longint waited;
+    hd_stall_percent = 0;
+    sb_gap_percent = 0;
+    prepare_case("ticks");
+    if (case_tbs < 2 || lift_positions(case_lift[1]) != 32 || iter_min() != iter_max()) begin
+      abort("case ticks needs a busy transport block, then one with P = 32, and ITER pinned");
+    end
+
+    // clock plan of this run
+    tick_period_ns = 2 * SLOWEST_PERIOD_NS;
+    cycle_time = $rtoi($ceil(256.0 * period_ns / tick_period_ns - 0.001));
+    spacing = $rtoi($ceil(tick_period_ns / period_ns - 0.001));
+    for (int g = 0; g < 4; g++) reg_write(REG_CYCLE_TIME1 + g, cycle_time);
+    reg_write(REG_SWITCH, 1);
+    read_slack_registers();
+    fit = fit_ticks(case_graph[1], case_lift[1], case_blocks[1], 1);
+    time_base_on = 1;
+    tick_due_ns = $realtime;
+
+    // The first pass measures the ticks between the release of the busy block and the take, and
+    // the others place T below and at the boundary.
+    tail = 0;
+    for (int pass = 0; pass < 3; pass++) begin
+      wait_idle();
+      submit(0, case_tag[0], 1, STROBE_NEXT, 0, 1, 1, s_busy);
+      wait_started(s_busy);
+      hd_force = 0;
+      hold = sub_need[s_busy] / spacing + 100;
+      deadline = hold + tail + fit - (pass == 2 ? 0 : 1);
+      case_deadline[1] = deadline;
+      submit(1, case_tag[1], 0, STROBE_NEXT, 0, 1, 1, s_pending);
+      take_watch = 1;
+      strobe_cycle = sub_strobe_edge[s_pending] - 1;
+      strobe_ticks = tick_cycles.size();
+
+      // the busy block waits at its unload until the pending descriptor has seen its ticks
+      waited = 0;
+      while (tick_cycles.size() - strobe_ticks < hold) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2 * hold * spacing + 10000) abort("the time base stopped");
+      end
+      check(hd_valid === 1'b1 && sub_hd_seen[s_busy] == 0, "bench: the busy transport block was not held at its unload");
+      hd_force = -1;
+      waited = 0;
+      while (take_watch) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 100000) abort("the pending descriptor is never taken");
+      end
+
+      counted = ticks_at_take - strobe_ticks;
+      if (pass == 0) tail = counted - hold;
+      case_deadline[1] = deadline - counted;
+      recompute_submission(s_pending);
+      $display("TICKS pass %0d: clk %0.3f ns, tick %0.3f ns, CYCLE_TIME %0d, deadline %0d, %0d ticks while pending, T %0d, G = 1 fits from %0d",
+               pass, period_ns, tick_period_ns, cycle_time, deadline, counted, deadline - counted, fit);
+      if (pass > 0) begin
+        check(deadline - counted == fit - (pass == 2 ? 0 : 1), "bench: the take moved between passes, so T is off the boundary");
+        check(sub_groups[s_pending] == (pass == 2 ? 1 : 2) && !sub_miss[s_pending],
+              $sformatf("bench: T at the boundary gives G %0d miss %b", sub_groups[s_pending], sub_miss[s_pending]));
+      end
+      wait_done(s_pending);
+      late = ticks_between(strobe_cycle, sub_done_edge[s_pending]);
+      check(late <= deadline, $sformatf("transport block %0d ends %0d ticks after its strobe, its deadline is %0d ticks",
+                                        s_pending, late, deadline));
+    end
+    time_base_on = 0;
+    wait_idle();
+  endtask
+
+  // the hard decisions of code block from_block of the case's transport block t, as code block as_block
+  function automatic void expect_code_block(input int t, input int tag, input int s, input int from_block, input int as_block);
+    hd_entry_t entry;
+    for (int j = 0; j < case_hd_per_block[t]; j++) begin
+      entry.beat = hd_words[case_hd_base[t] + from_block * case_hd_per_block[t] + j][32:0];
+      if (entry.beat[32]) begin
+        entry.beat[11:8] = tag;
+        entry.beat[23:16] = as_block;
+      end
+      entry.sub = s;
+      entry.block = as_block;
+      entry.index = j;
+      hd_queue.push_back(entry);
+    end
+  endfunction
+
+  // busy, sb_ready high and nothing on hd_ for a number of cycles
+  task automatic expect_waiting(input int cycles, input string what);
+    string  seen;
+    longint taken;
+    seen = "";
+    taken = hd_taken;
+
+    // the load starts a few cycles after the status beat
+    for (int i = 0; i < 16 && sb_ready !== 1'b1; i++) begin
+      @(posedge clk);
+      #(drive_ns);
+    end
+    repeat (cycles) begin
+      @(posedge clk);
+      #(drive_ns);
+      if (seen == "" && !(pwr_busy === 1'b1 && sb_ready === 1'b1 && hd_valid === 1'b0)) begin
+        seen = $sformatf(" (cycle %0d: pwr_busy %b sb_ready %b hd_valid %b)", cycle, pwr_busy, sb_ready, hd_valid);
+      end
+    end
+    check(seen == "" && hd_taken == taken, {what, ": the engine did not wait on the soft-bit stream", seen});
+  endtask
+
+  task automatic wait_stream_taken(input string what);
+    int waited;
+    waited = 0;
+    while (sb_queue.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 100000) abort({what, ": beats not taken"});
+    end
+  endtask
+
+  // A stream short of a code block leaves the engine waiting, and the next beats with its tag
+  // are taken as the missing ones, even from another transport block.
+  task automatic test_short_stream();
+    int     s_short;
+    int     s_next;
+    int     s_cut;
+    int     waited;
+    longint taken;
+    hd_stall_percent = 10;
+    sb_gap_percent = 10;
+    prepare_case("resets");
+    if (case_tbs < 3 || case_blocks[0] < 2 || case_blocks[2] != 1) begin
+      abort("case resets needs two code blocks in its first transport block and one in its third");
+    end
+
+    // two code blocks announced and one sent: the engine decodes it and waits for the other
+    submit(0, case_tag[0], 1, STROBE_NEXT, 0, 0, 0, s_short);
+    push_gap(2);
+    push_block_beats(0, case_tag[0], s_short, 0, 0, case_sb_per_block[0] - 1);
+    expect_code_block(0, case_tag[0], s_short, 0, 0);
+    waited = 0;
+    while (sub_status_seen[s_short] == 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > wait_limit(s_short)) abort("the first code block of the short transport block is not decoded");
+    end
+    expect_waiting(2000, "transport block short of a code block");
+    reg_expect(REG_STATUS, 32'h0000_0403, 32'h0000_0001, "STATUS while a code block is missing");
+
+    // the next descriptor is held, and its beats, with another tag, are taken and discarded
+    submit(1, case_tag[1], 0, STROBE_NEXT, 0, 0, 0, s_next);
+    taken = sb_accepted;
+    push_gap(2);
+    push_block_beats(1, case_tag[1], -1, 0, 0, case_sb_per_block[1] - 1);
+    wait_stream_taken("beats of the next transport block");
+    check(sb_accepted - taken == case_sb_per_block[1],
+          $sformatf("%0d of %0d beats with another tag taken while a code block is missing", sb_accepted - taken, case_sb_per_block[1]));
+    expect_waiting(200, "transport block short of a code block, after another tag's beats");
+    reg_expect(REG_STATUS, 32'h0000_0403, 32'h0000_0003, "STATUS with a code block missing and a descriptor pending");
+
+    // the first tag again: its code block 0 is decoded as the missing code block 1, and nothing is flagged
+    push_gap(2);
+    push_block_beats(0, case_tag[0], s_short, 0, 0, case_sb_per_block[0] - 1);
+    expect_code_block(0, case_tag[0], s_short, 0, 1);
+    wait_done(s_short);
+    reg_expect(REG_ERRORS, 32'hF, sub_miss[s_short] ? 32'h8 : 32'h0, "ERRORS after a repeated tag");
+    reg_expect(REG_COUNTS, 32'hFFFF, sub_miss[s_short] ? 32'h100 : 32'h0, "COUNTS after a repeated tag");
+
+    // the held descriptor is taken, and its transport block loads when the buffer sends it again
+    push_transport_block(1, case_tag[1], s_next);
+    expect_transport_block(1, case_tag[1], s_next);
+    wait_done(s_next);
+    wait_idle();
+
+    // a code block cut short waits until a core reset
+    submit(2, case_tag[2], 1, STROBE_NEXT, 0, 0, 0, s_cut);
+    push_gap(2);
+    push_block_beats(2, case_tag[2], s_cut, 0, 0, case_sb_per_block[2] / 2);
+    wait_stream_taken("first half of a code block");
+    expect_waiting(2000, "code block cut short");
+    core_reset(4);
+    wait_core_release();
+    wait_cycles(2);
+    reg_expect(REG_STATUS, 32'h0000_0403, 32'h0, "STATUS after the core reset that ends the wait");
+    submit(2, case_tag[2], 1, STROBE_NEXT, 0, 1, 1, s_cut);
+    wait_done(s_cut);
+    wait_idle();
+  endtask
+
   // MAIN
   initial begin
     rst_n = 0;
@@ -2273,6 +2559,11 @@ module ldpc_engine_tb;
     check_need = 0;
     hd_stall_percent = 20;
     sb_gap_percent = 10;
+    time_base_on = 0;
+    tick_period_ns = 2 * SLOWEST_PERIOD_NS;
+    tick_due_ns = 0;
+    take_watch = 0;
+    ticks_at_take = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2286,7 +2577,8 @@ module ldpc_engine_tb;
     random_sb = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     random_hd = 32'h85EB_CA6B ^ (seed * 32'h0003_0007);
     random_misc = 32'hC2B2_AE35 ^ (seed * 32'h0100_0193);
-    watchdog_cycles = test_name == "workload" ? 1500000 : 1000000;
+    split_tests(test_name);
+    watchdog_cycles = test_name == "workload" ? 1500000 : 1000000 * test_list.size();
     $display("TEST %s seed %0d clk %0.3f ns, cfg_clk %0.1f ns", test_name, seed, period_ns, CFG_PERIOD_NS);
 
     start_clocks();
@@ -2305,6 +2597,7 @@ module ldpc_engine_tb;
       submission_service();
       case_service();
       background_checker();
+      time_base();
       begin
         #(watchdog_cycles * period_ns);
         abort("watchdog: the run did not finish");
@@ -2319,19 +2612,24 @@ module ldpc_engine_tb;
     repeat (4) @(posedge cfg_clk);
 
     load_table();
-    case (test_name)
-      "workload":    test_workload();
-      "groups":      test_groups();
-      "small":       test_small();
-      "slack":       test_slack();
-      "descriptors": test_descriptors();
-      "core_reset":  test_core_reset();
-      "cfg_reset":   test_cfg_reset();
-      "realign":     test_realign();
-      "registers":   test_registers();
-      "case":        test_case();
-      default:       abort({"unknown test ", test_name});
-    endcase
+    foreach (test_list[i]) begin
+      if (i > 0) between_tests(test_list[i]);
+      case (test_list[i])
+        "workload":     test_workload();
+        "groups":       test_groups();
+        "small":        test_small();
+        "slack":        test_slack();
+        "descriptors":  test_descriptors();
+        "core_reset":   test_core_reset();
+        "cfg_reset":    test_cfg_reset();
+        "realign":      test_realign();
+        "registers":    test_registers();
+        "case":         test_case();
+        "ticks":        test_ticks();
+        "short_stream": test_short_stream();
+        default:        abort({"unknown test ", test_list[i]});
+      endcase
+    end
     wait_idle();
     check(hd_queue.size() == 0, "hard-decision beats still expected at the end");
     $display("SUMMARY %0d transport blocks, %0d soft-bit beats taken, %0d hd beats, %0d status beats, %0d core resets",
