@@ -13,7 +13,8 @@ DESIGN_FILES := $(wildcard rtl/*.v)
 endif
 DESIGN_INC   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))' 2>/dev/null || echo rtl)
 BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null || echo 0.941)
-BENCH_DEFAULT_RUNS := +test=workload,+test=groups,+test=small,+test=slack,+test=descriptors,+test=core_reset,+test=cfg_reset,+test=realign,+test=registers,+test=small +seed=2,+test=realign +seed=3
+# runs are separated by semicolons, since a run may name several tests (+test=NAME,NAME)
+BENCH_DEFAULT_RUNS := +test=workload;+test=groups;+test=small;+test=slack;+test=descriptors;+test=core_reset;+test=cfg_reset;+test=realign;+test=registers;+test=small +seed=2;+test=descriptors,core_reset,cfg_reset,registers,ticks,short_stream +period_ns=3.764;+test=realign,descriptors,core_reset,cfg_reset,registers,ticks,short_stream +seed=3 +period_ns=1.882
 
 # LOCAL MODELS
 # The RTL instantiates the kit's clock-gate cell, whose model the kit provides.
@@ -43,7 +44,7 @@ $(BENCH_DIR)/runs.txt: FORCE_RUNS
 	@$(PYTHON) -c 'import json,sys; \
 	  runs = json.load(open("design.json"))["bench"]["plusargs"]; \
 	  print("\n".join(runs))' > $@ 2>/dev/null \
-	  || echo '$(BENCH_DEFAULT_RUNS)' | tr ',' '\n' > $@
+	  || echo '$(BENCH_DEFAULT_RUNS)' | tr ';' '\n' > $@
 
 .PHONY: FORCE_RUNS
 FORCE_RUNS:
