@@ -24,9 +24,12 @@ or the reason for none, and the test or run that covers it.
   a functional fault, and the gate moves neither the write-choice window, the freeze nor the
   hazard schedule.
 
-Bench runs are named as in the testbench (workload, groups, small, slack, descriptors,
-core_reset, realign, registers). The cycle model is the one in the reference model,
-and ``make regress`` decodes all 51 lifting sizes of both graphs.
+Bench tests are named as in the testbench (workload, groups, small, slack, descriptors,
+core_reset, cfg_reset, realign, registers, ticks, short_stream). Every run sets ``clk`` to
+941 ps except two, which take descriptors, core_reset, cfg_reset, registers, ticks and
+short_stream in turn with ``clk`` at the one- and two-group rates (3,764 and 1,882 ps). The
+cycle model is the one in the reference model, and ``make regress`` decodes all 51 lifting
+sizes of both graphs.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +226,13 @@ and ``make regress`` decodes all 51 lifting sizes of both graphs.
        slowest ``clk`` setting, so no tick is lost. The power controller scales the clock but
        does not stop it while a descriptor is pending. A time value from the slot timer would
        remove the case altogether.
-     - descriptors, with ``clk`` slowed and stopped while a descriptor is pending (to be
-       added)
+     - ticks, in the runs at 3,764 and 1,882 ps: ticks every 7,528 ps while a descriptor is
+       pending, whose T is then placed one tick below and at the G = 1 fit boundary, so a
+       tick lost or counted twice changes G, and the transport block must end within its
+       deadline in ticks. Not covered: a ``clk`` that changes rate while a descriptor is
+       pending, since each run keeps one rate. Stopping ``clk`` while a descriptor is
+       pending is forbidden by the integration notes (Slot timer and descriptors), so no run
+       stops it.
    * - NF-3
      - The phase of the first tick is not defined. A strobe seen one cycle before a tick, with
        T equal to the need in ticks and SWITCH at its reset value 0, has T - 1 whole ticks and
@@ -259,7 +267,12 @@ and ``make regress`` decodes all 51 lifting sizes of both graphs.
        exactly B code blocks for every descriptor taken, and the integration notes forbid
        sending an interrupted transport block again under its tag. Ending a transport block on
        a first beat of the pending descriptor's tag remains the proposed engine fix.
-     - realign and core_reset, with a short stream and a repeated tag (to be added)
+     - short_stream, in the runs at 3,764 and 1,882 ps, with B = 2: a transport block one
+       code block short waits on the stream, takes and discards another tag's beats, and
+       decodes code block 0 of its tag sent again as the missing code block 1, unflagged. A
+       core reset during code block 0's load followed by the same tag and the rest of the
+       old stream decodes code block 1 as code block 0 and waits. A code block cut short
+       waits until a core reset.
    * - NF-6
      - ITER written as 0 (I_min and I_max 0). I_min was read as 1 and then as I_max, which
        is 0 again, so G = 1 fitted with a budget of zero iterations, which the status beat

@@ -2394,10 +2394,12 @@ module ldpc_engine_tb;
   endtask
 
   // A stream short of a code block leaves the engine waiting, and the next beats with its tag
-  // are taken as the missing ones, even from another transport block.
+  // are taken as the missing ones, even from another transport block or an interrupted stream.
   task automatic test_short_stream();
     int     s_short;
     int     s_next;
+    int     s_old;
+    int     s_again;
     int     s_cut;
     int     waited;
     longint taken;
@@ -2446,6 +2448,30 @@ module ldpc_engine_tb;
     expect_transport_block(1, case_tag[1], s_next);
     wait_done(s_next);
     wait_idle();
+
+    // a core reset in mid-load, then the same tag again while the buffer goes on with the old
+    // stream: the rest of code block 0 is discarded and code block 1 is decoded as code block 0
+    submit(0, case_tag[0], 1, STROBE_NEXT, 0, 0, 0, s_old);
+    push_gap(2);
+    push_block_beats(0, case_tag[0], s_old, 0, 0, case_sb_per_block[0] - 1);
+    while (sub_beats_accepted[s_old] < case_sb_per_block[0] / 2) @(posedge clk);
+    core_reset(4);
+    wait_core_release();
+    wait_cycles(2);
+    submit(0, case_tag[0], 1, STROBE_NEXT, 0, 0, 0, s_again);
+    push_block_beats(0, case_tag[0], s_again, 1, 0, case_sb_per_block[0] - 1);
+    expect_code_block(0, case_tag[0], s_again, 1, 0);
+    waited = 0;
+    while (sub_status_seen[s_again] == 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > wait_limit(s_again)) abort("the same tag after a core reset: no code block decoded");
+    end
+    expect_waiting(2000, "same tag after a core reset in mid-load");
+    core_reset(4);
+    wait_core_release();
+    wait_cycles(2);
+    reg_expect(REG_STATUS, 32'h0000_0403, 32'h0, "STATUS after the core reset that ends the wait");
 
     // a code block cut short waits until a core reset
     submit(2, case_tag[2], 1, STROBE_NEXT, 0, 0, 0, s_cut);
