@@ -25,11 +25,12 @@ or the reason for none, and the test or run that covers it.
   hazard schedule.
 
 Bench tests are named as in the testbench (workload, groups, small, slack, descriptors,
-core_reset, cfg_reset, realign, registers, ticks, short_stream). Every run sets ``clk`` to
-941 ps except two, which take descriptors, core_reset, cfg_reset, registers, ticks and
-short_stream in turn with ``clk`` at the one- and two-group rates (3,764 and 1,882 ps). The
-cycle model is the one in the reference model, and ``make regress`` decodes all 51 lifting
-sizes of both graphs.
+core_reset, cfg_reset, realign, registers, ticks, rate_change, short_stream). Every run sets
+``clk`` to 941 ps except two, which take descriptors, core_reset, cfg_reset, registers, ticks,
+rate_change and short_stream in turn with ``clk`` at the one- and two-group rates (3,764 and
+1,882 ps). In rate_change a model of the power controller sets ``clk`` to 4 x 941 ps / G
+from ``pwr_target`` and to the run's rate while it is 0. The cycle model is the one in the
+reference model, and ``make regress`` decodes all 51 lifting sizes of both graphs.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +147,9 @@ sizes of both graphs.
        avail(4) = 69,111 (CYCLE_TIME4 = 61) fits. The fix holds only if no tick is lost
        (NF-2) and the tick phase and rounding are covered (NF-3).
      - slack (fit boundary with CYCLE_TIME other than 256 and SWITCH other than 0),
-       descriptors (ticks while pending), registers (CYCLE_TIME = 0 read as 1)
+       descriptors (ticks while pending), registers (CYCLE_TIME = 0 read as 1), rate_change
+       (CYCLE_TIME from the clock plan, ``clk`` following ``pwr_target``, the block ending
+       within its deadline in ticks)
    * - SR-2
      - The plan froze both sides. BG1, Z = 384, rows 3 to 4: row 4's group 1 completes while
        row 3's group 11 and row 4's group 0 hold both finished buffers. The freeze stops the
@@ -226,11 +229,11 @@ sizes of both graphs.
        slowest ``clk`` setting, so no tick is lost. The power controller scales the clock but
        does not stop it while a descriptor is pending. A time value from the slot timer would
        remove the case altogether.
-     - ticks, in the runs at 3,764 and 1,882 ps: ticks every 7,528 ps while a descriptor is
-       pending, whose T is then placed one tick below and at the G = 1 fit boundary, so a
-       tick lost or counted twice changes G, and the transport block must end within its
-       deadline in ticks. Not covered: a ``clk`` that changes rate while a descriptor is
-       pending, since each run keeps one rate. Stopping ``clk`` while a descriptor is
+     - ticks and rate_change, in the runs at 3,764 and 1,882 ps: ticks every 7,528 ps while
+       a descriptor is pending, whose T is then placed one tick below and at the G = 1 fit
+       boundary, so a tick lost or counted twice changes G, and the transport block must end
+       within its deadline in ticks. In rate_change ``clk`` follows ``pwr_target`` while the
+       descriptor is pending and while its block runs. Stopping ``clk`` while a descriptor is
        pending is forbidden by the integration notes (Slot timer and descriptors), so no run
        stops it.
    * - NF-3

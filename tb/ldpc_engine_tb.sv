@@ -2211,6 +2211,7 @@ module ldpc_engine_tb;
     busy_gap_ticks = 0;
     gate_step_now = 8;
     time_base_on = 0;
+    follow_target = 0;
     $display("TEST %s", name);
   endtask
 
@@ -2236,8 +2237,34 @@ module ldpc_engine_tb;
       end else if (time_base_on && $realtime >= tick_due_ns && !tmr_valid && !tmr_tick) begin
         tmr_tick = 1;
         tick_cycles.push_back(cycle);
-        tick_due_ns = $realtime + tick_period_ns - period_ns / 2;
+        tick_due_ns = $realtime + tick_period_ns - 0.001;  // 1 ps for rounding
       end
+    end
+  endtask
+
+  // POWER CONTROLLER
+  // clk follows pwr_target at 4 x 941 ps / G, and the idle rate is the run's period. A new rate
+  // is set after the sample point, so it applies from the next rising edge and every cycle keeps
+  // its drive and sample points.
+  bit  follow_target;
+  real idle_period_ns;
+
+  function automatic real group_period_ns(input int g);
+    return g == 0 ? idle_period_ns : $rtoi(4 * 941.0 / g + 0.5) / 1000.0;
+  endfunction
+
+  function automatic void set_clk_period(input real period);
+    clk_high_ns = $rtoi(period * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = $rtoi(period * 1000.0 + 0.5) / 1000.0 - clk_high_ns;
+    drive_ns = clk_high_ns / 2;
+    sample_ns = clk_high_ns / 2 + clk_low_ns / 2;
+  endfunction
+
+  task automatic power_controller();
+    forever begin
+      @(posedge clk);
+      #(drive_ns + sample_ns + clk_low_ns / 4);
+      if (follow_target && !$isunknown(pwr_target) && pwr_target <= 4) set_clk_period(group_period_ns(pwr_target));
     end
   endtask
 
@@ -2258,10 +2285,10 @@ module ldpc_engine_tb;
     return shadow_switch + (need_cycles(graph, z, blocks, g, iter_min()) * period + 255) / 256;
   endfunction
 
-  // clk stays at this run's period and ticks come at twice the slowest clk period. A descriptor
-  // is pending while the ticks arrive, and its T is then put one tick below and at the G = 1 fit
-  // boundary, so one tick lost or counted twice changes its G.
-  task automatic test_ticks();
+  // Ticks come at twice the slowest clk period while a descriptor is pending, and its T is then
+  // put one tick below and at the G = 1 fit boundary, so one tick lost or counted twice changes
+  // its G. clk stays at this run's period, or with rate_change follows pwr_target.
+  task automatic test_ticks(input bit rate_change);
     int     s_busy;
     int     s_pending;
     int     cycle_time;
@@ -2275,6 +2302,9 @@ module ldpc_engine_tb;
     longint counted;
     longint strobe_cycle;
     longint waited;
+    int     switch_ticks;
+    int     start_cycles_most;
+    real    edge_ns;
     hd_stall_percent = 0;
     sb_gap_percent = 0;
     prepare_case("ticks");
@@ -2286,8 +2316,23 @@ module ldpc_engine_tb;
     tick_period_ns = 2 * SLOWEST_PERIOD_NS;
     cycle_time = $rtoi($ceil(256.0 * period_ns / tick_period_ns - 0.001));
     spacing = $rtoi($ceil(tick_period_ns / period_ns - 0.001));
-    for (int g = 0; g < 4; g++) reg_write(REG_CYCLE_TIME1 + g, cycle_time);
-    reg_write(REG_SWITCH, 1);
+    if (!rate_change) begin
+      for (int g = 0; g < 4; g++) reg_write(REG_CYCLE_TIME1 + g, cycle_time);
+      reg_write(REG_SWITCH, 1);
+    end else begin
+      if (period_ns > SLOWEST_PERIOD_NS) abort("rate_change needs an idle rate no slower than one group's");
+      idle_period_ns = period_ns;
+      spacing = 2;
+      for (int g = 1; g <= 4; g++) reg_write(REG_CYCLE_TIME1 + g - 1, $rtoi($ceil(256.0 * group_period_ns(g) / tick_period_ns - 0.001)));
+      read_slack_registers();
+
+      // One tick for the change, which takes effect within a cycle, one for the tick phase, and
+      // the start-up at the idle rate instead of the four-group rate.
+      start_cycles_most = (shadow_start[0] > shadow_start[1] ? shadow_start[0] : shadow_start[1]) + 4 * shadow_gate_step;
+      switch_ticks = 2 + $rtoi($ceil(start_cycles_most * (idle_period_ns - group_period_ns(4)) / tick_period_ns - 0.001));
+      reg_write(REG_SWITCH, switch_ticks);
+      follow_target = 1;
+    end
     read_slack_registers();
     fit = fit_ticks(case_graph[1], case_lift[1], case_blocks[1], 1);
     time_base_on = 1;
@@ -2329,12 +2374,23 @@ module ldpc_engine_tb;
       if (pass == 0) tail = counted - hold;
       case_deadline[1] = deadline - counted;
       recompute_submission(s_pending);
-      $display("TICKS pass %0d: clk %0.3f ns, tick %0.3f ns, CYCLE_TIME %0d, deadline %0d, %0d ticks while pending, T %0d, G = 1 fits from %0d",
-               pass, period_ns, tick_period_ns, cycle_time, deadline, counted, deadline - counted, fit);
+      $display("TICKS pass %0d: clk %0.3f ns%s, tick %0.3f ns, CYCLE_TIME %0d %0d %0d %0d, SWITCH %0d, deadline %0d, %0d ticks while pending, T %0d, G = 1 fits from %0d",
+               pass, period_ns, rate_change ? " idle and following pwr_target" : "", tick_period_ns,
+               shadow_cycle_time[1], shadow_cycle_time[2], shadow_cycle_time[3], shadow_cycle_time[4], shadow_switch,
+               deadline, counted, deadline - counted, fit);
       if (pass > 0) begin
         check(deadline - counted == fit - (pass == 2 ? 0 : 1), "bench: the take moved between passes, so T is off the boundary");
         check(sub_groups[s_pending] == (pass == 2 ? 1 : 2) && !sub_miss[s_pending],
               $sformatf("bench: T at the boundary gives G %0d miss %b", sub_groups[s_pending], sub_miss[s_pending]));
+      end
+      if (rate_change) begin
+        while (sub_beats_accepted[s_pending] == 0) @(posedge clk);
+        @(posedge clk);
+        edge_ns = $realtime;
+        @(posedge clk);
+        check($realtime - edge_ns > group_period_ns(sub_groups[s_pending]) - 0.002
+              && $realtime - edge_ns < group_period_ns(sub_groups[s_pending]) + 0.002,
+              $sformatf("clk period %0.3f ns during the load at G %0d", $realtime - edge_ns, sub_groups[s_pending]));
       end
       wait_done(s_pending);
       late = ticks_between(strobe_cycle, sub_done_edge[s_pending]);
@@ -2343,6 +2399,8 @@ module ldpc_engine_tb;
     end
     time_base_on = 0;
     wait_idle();
+    follow_target = 0;
+    set_clk_period(period_ns);
   endtask
 
   // the hard decisions of code block from_block of the case's transport block t, as code block as_block
@@ -2590,6 +2648,8 @@ module ldpc_engine_tb;
     tick_due_ns = 0;
     take_watch = 0;
     ticks_at_take = 0;
+    follow_target = 0;
+    idle_period_ns = 0.941;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2624,6 +2684,7 @@ module ldpc_engine_tb;
       case_service();
       background_checker();
       time_base();
+      power_controller();
       begin
         #(watchdog_cycles * period_ns);
         abort("watchdog: the run did not finish");
@@ -2651,7 +2712,8 @@ module ldpc_engine_tb;
         "realign":      test_realign();
         "registers":    test_registers();
         "case":         test_case();
-        "ticks":        test_ticks();
+        "ticks":        test_ticks(0);
+        "rate_change":  test_ticks(1);
         "short_stream": test_short_stream();
         default:        abort({"unknown test ", test_list[i]});
       endcase
