@@ -559,3 +559,5 @@ Records
 - ``f13_release_candidate.rst``: f13 from an empty build of 4629878 to detailed route, its
   ECO stage's two routes (DRT-1231, then 93 markers) and experiment e6, and t16 (output port
   buffers at their pins, at the repair stage only).
+- ``bench_slow_rates.rst``: the bench with clk at the one- and two-group rates and following
+  ``pwr_target``, on the frozen and the repaired RTL, and the faults that its new checks caught.

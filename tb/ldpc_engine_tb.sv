@@ -2305,6 +2305,7 @@ module ldpc_engine_tb;
     int     switch_ticks;
     int     start_cycles_most;
     real    edge_ns;
+    string  clock_mode;
     hd_stall_percent = 0;
     sb_gap_percent = 0;
     prepare_case("ticks");
@@ -2313,6 +2314,7 @@ module ldpc_engine_tb;
     end
 
     // clock plan of this run
+    clock_mode = rate_change ? " idle and following pwr_target" : "";
     tick_period_ns = 2 * SLOWEST_PERIOD_NS;
     cycle_time = $rtoi($ceil(256.0 * period_ns / tick_period_ns - 0.001));
     spacing = $rtoi($ceil(tick_period_ns / period_ns - 0.001));
@@ -2375,7 +2377,7 @@ module ldpc_engine_tb;
       case_deadline[1] = deadline - counted;
       recompute_submission(s_pending);
       $display("TICKS pass %0d: clk %0.3f ns%s, tick %0.3f ns, CYCLE_TIME %0d %0d %0d %0d, SWITCH %0d, deadline %0d, %0d ticks while pending, T %0d, G = 1 fits from %0d",
-               pass, period_ns, rate_change ? " idle and following pwr_target" : "", tick_period_ns,
+               pass, period_ns, clock_mode, tick_period_ns,
                shadow_cycle_time[1], shadow_cycle_time[2], shadow_cycle_time[3], shadow_cycle_time[4], shadow_switch,
                deadline, counted, deadline - counted, fit);
       if (pass > 0) begin
