@@ -24,7 +24,8 @@ Results
 
 The bench of this record's commit was built on the frozen RTL (a77d61e) and on the repaired
 RTL (ea0c409, merged from main). Times are wall seconds of one run each on a shared machine,
-with the makefile's build (sign-off builds with -O1 and its runs are about twice as fast).
+with the makefile's build. Sign-off's own build ran the two slow-rate runs in 7.5 and 6.4 s of
+processor time after the merge.
 
 .. list-table::
    :header-rows: 1
