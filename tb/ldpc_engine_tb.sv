@@ -2316,15 +2316,15 @@ module ldpc_engine_tb;
     // clock plan of this run
     clock_mode = rate_change ? " idle and following pwr_target" : "";
     tick_period_ns = 2 * SLOWEST_PERIOD_NS;
-    cycle_time = $rtoi($ceil(256.0 * period_ns / tick_period_ns - 0.001));
-    spacing = $rtoi($ceil(tick_period_ns / period_ns - 0.001));
     if (!rate_change) begin
+      cycle_time = $rtoi($ceil(256.0 * period_ns / tick_period_ns - 0.001));
+      spacing = $rtoi($ceil(tick_period_ns / period_ns - 0.001));
       for (int g = 0; g < 4; g++) reg_write(REG_CYCLE_TIME1 + g, cycle_time);
       reg_write(REG_SWITCH, 1);
     end else begin
       if (period_ns > SLOWEST_PERIOD_NS) abort("rate_change needs an idle rate no slower than one group's");
       idle_period_ns = period_ns;
-      spacing = 2;
+      spacing = 2;                       // cycles a tick at the slowest rate
       for (int g = 1; g <= 4; g++) reg_write(REG_CYCLE_TIME1 + g - 1, $rtoi($ceil(256.0 * group_period_ns(g) / tick_period_ns - 0.001)));
       read_slack_registers();
 
