@@ -2253,7 +2253,7 @@ module ldpc_engine_tb;
     return g == 0 ? idle_period_ns : $rtoi(4 * 941.0 / g + 0.5) / 1000.0;
   endfunction
 
-  function automatic void set_clk_period(input real period);
+  function automatic void apply_clk_period(input real period);
     clk_high_ns = $rtoi(period * 500.0 + 0.5) / 1000.0;
     clk_low_ns = $rtoi(period * 1000.0 + 0.5) / 1000.0 - clk_high_ns;
     drive_ns = clk_high_ns / 2;
@@ -2264,7 +2264,7 @@ module ldpc_engine_tb;
     forever begin
       @(posedge clk);
       #(drive_ns + sample_ns + clk_low_ns / 4);
-      if (follow_target && !$isunknown(pwr_target) && pwr_target <= 4) set_clk_period(group_period_ns(pwr_target));
+      if (follow_target && !$isunknown(pwr_target) && pwr_target <= 4) apply_clk_period(group_period_ns(pwr_target));
     end
   endtask
 
@@ -2402,7 +2402,7 @@ module ldpc_engine_tb;
     time_base_on = 0;
     wait_idle();
     follow_target = 0;
-    set_clk_period(period_ns);
+    apply_clk_period(period_ns);
   endtask
 
   // the hard decisions of code block from_block of the case's transport block t, as code block as_block
