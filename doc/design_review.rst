@@ -25,10 +25,10 @@ or the reason for none, and the test or run that covers it.
   hazard schedule.
 
 Bench tests are named as in the testbench (workload, groups, small, slack, descriptors,
-core_reset, cfg_reset, realign, registers, ticks, rate_change, short_stream). Every run sets
-``clk`` to 941 ps except two, which take descriptors, core_reset, cfg_reset, registers, ticks,
-rate_change and short_stream in turn with ``clk`` at the one- and two-group rates (3,764 and
-1,882 ps). In rate_change a model of the power controller sets ``clk`` to 4 x 941 ps / G
+core_reset, cfg_reset, realign, registers, ticks, rate_change, short_stream). Most runs set
+``clk`` to 941 ps. Two take descriptors, core_reset, cfg_reset, registers, ticks, rate_change
+and short_stream in turn with ``clk`` at the one- and two-group rates (3,764 and 1,882 ps).
+In rate_change a model of the power controller sets ``clk`` to 4 x 941 ps / G
 from ``pwr_target`` and to the run's rate while it is 0. The cycle model is the one in the
 reference model, and ``make regress`` decodes all 51 lifting sizes of both graphs.
 
