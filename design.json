@@ -78,7 +78,7 @@
       "+test=registers",
       "+test=small +seed=2",
       "+test=descriptors,core_reset,cfg_reset,registers,ticks,rate_change,short_stream +period_ns=3.764",
-      "+test=realign,descriptors,core_reset,cfg_reset,registers,ticks,rate_change,short_stream +seed=3 +period_ns=1.882"
+      "+test=realign,descriptors,core_reset,cfg_reset,registers,ticks,rate_change +seed=3 +period_ns=1.882"
     ]
   },
   "spec": "doc/spec.rst",

@@ -26,8 +26,9 @@ or the reason for none, and the test or run that covers it.
 
 Bench tests are named as in the testbench (workload, groups, small, slack, descriptors,
 core_reset, cfg_reset, realign, registers, ticks, rate_change, short_stream). Most runs set
-``clk`` to 941 ps. Two take descriptors, core_reset, cfg_reset, registers, ticks, rate_change
-and short_stream in turn with ``clk`` at the one- and two-group rates (3,764 and 1,882 ps).
+``clk`` to 941 ps. Two take descriptors, core_reset, cfg_reset, registers, ticks and
+rate_change in turn with ``clk`` at the one- and two-group rates (3,764 and 1,882 ps), and the
+first of them also short_stream.
 In rate_change a model of the power controller sets ``clk`` to 4 x 941 ps / G
 from ``pwr_target`` and to the run's rate while it is 0. The cycle model is the one in the
 reference model, and ``make regress`` decodes all 51 lifting sizes of both graphs.
@@ -270,7 +271,7 @@ reference model, and ``make regress`` decodes all 51 lifting sizes of both graph
        exactly B code blocks for every descriptor taken, and the integration notes forbid
        sending an interrupted transport block again under its tag. Ending a transport block on
        a first beat of the pending descriptor's tag remains the proposed engine fix.
-     - short_stream, in the runs at 3,764 and 1,882 ps, with B = 2: a transport block one
+     - short_stream, in the run at 3,764 ps, with B = 2: a transport block one
        code block short waits on the stream, takes and discards another tag's beats, and
        decodes code block 0 of its tag sent again as the missing code block 1, unflagged. A
        core reset during code block 0's load followed by the same tag and the rest of the

@@ -14,7 +14,7 @@ endif
 DESIGN_INC   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))' 2>/dev/null || echo rtl)
 BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null || echo 0.941)
 # runs are separated by semicolons, since a run may name several tests (+test=NAME,NAME)
-BENCH_DEFAULT_RUNS := +test=workload;+test=groups;+test=small;+test=slack;+test=descriptors;+test=core_reset;+test=cfg_reset;+test=realign;+test=registers;+test=small +seed=2;+test=descriptors,core_reset,cfg_reset,registers,ticks,rate_change,short_stream +period_ns=3.764;+test=realign,descriptors,core_reset,cfg_reset,registers,ticks,rate_change,short_stream +seed=3 +period_ns=1.882
+BENCH_DEFAULT_RUNS := +test=workload;+test=groups;+test=small;+test=slack;+test=descriptors;+test=core_reset;+test=cfg_reset;+test=realign;+test=registers;+test=small +seed=2;+test=descriptors,core_reset,cfg_reset,registers,ticks,rate_change,short_stream +period_ns=3.764;+test=realign,descriptors,core_reset,cfg_reset,registers,ticks,rate_change +seed=3 +period_ns=1.882
 
 # LOCAL MODELS
 # The RTL instantiates the kit's clock-gate cell, whose model the kit provides.

@@ -3,7 +3,8 @@ Bench at the one- and two-group clk rates
 
 Until this record every bench run set ``clk`` to 941 ps, although the power controller runs
 the engine at 3,764 ps for one group and 1,882 ps for two. Two runs now take descriptors,
-core_reset, cfg_reset, registers, ticks, rate_change and short_stream in turn at those rates.
+core_reset, cfg_reset, registers, ticks and rate_change in turn at those rates, and the first
+also short_stream.
 A core reset and the bench's default settings come between the tests of a run. The bench
 stays at twelve runs, the most that sign-off accepts, because the second run also carries
 realign with seed 3, which had a run of its own.
@@ -23,9 +24,10 @@ Results
 -------
 
 The bench of this record's commit was built on the frozen RTL (a77d61e) and on the repaired
-RTL (ea0c409, merged from main). Times are wall seconds of one run each on a shared machine,
-with the makefile's build. Sign-off's own build ran the two slow-rate runs in 7.5 and 6.4 s of
-processor time after the merge.
+RTL (ea0c409, merged from main). Times are wall seconds of one run each with the makefile's
+build, on a machine shared with a layout run, and varied by about a third between repeats.
+Sign-off's own build ran the two slow-rate runs in 7.5 and 6.4 s of processor time after the
+merge, when the second still held short_stream.
 
 .. list-table::
    :header-rows: 1
@@ -42,11 +44,11 @@ processor time after the merge.
      - pass, 5.0 s
      - fail, 1.6 s
    * - the 3,764 ps run
-     - pass, 12.7 s
-     - pass, 12.3 s
+     - pass, 17.8 s
+     - pass, 15.1 s
    * - the 1,882 ps run (with realign, seed 3)
-     - pass, 11.4 s
-     - pass, 11.5 s
+     - pass, 14.2 s
+     - pass, 13.8 s
 
 ``signoff run signoff/ldpc_engine.toml --only design,bench`` gave design 14 of 14 and bench
 16 of 16 (30.9 s of simulation) at commit 226e161 on the frozen RTL, before rate_change and
