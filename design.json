@@ -64,7 +64,7 @@
     "data": [
       "build/vectors"
     ],
-    "seconds": 40,
+    "seconds": 50,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -75,10 +75,10 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=realign",
-      "+test=registers",
+      "+test=registers,cuts",
       "+test=small +seed=2",
-      "+test=realign +seed=3",
-      "+test=cuts"
+      "+test=descriptors,core_reset,cfg_reset,registers,ticks,rate_change,short_stream +period_ns=3.764",
+      "+test=realign,descriptors,core_reset,cfg_reset,registers,ticks,rate_change +seed=3 +period_ns=1.882"
     ]
   },
   "spec": "doc/spec.rst",

@@ -33,9 +33,14 @@ or the reason for none, and the test or run that covers it.
   stale answer taken and no table write during a core reset. The harnesses are not kept in
   the project.
 
-Bench runs are named as in the testbench (workload, groups, small, slack, descriptors,
-core_reset, realign, registers). The cycle model is the one in the reference model,
-and ``make regress`` decodes all 51 lifting sizes of both graphs.
+Bench tests are named as in the testbench (workload, groups, small, slack, descriptors,
+core_reset, cfg_reset, realign, registers, ticks, rate_change, short_stream). Most runs set
+``clk`` to 941 ps. Two take descriptors, core_reset, cfg_reset, registers, ticks and
+rate_change in turn with ``clk`` at the one- and two-group rates (3,764 and 1,882 ps), and the
+first of them also short_stream.
+In rate_change a model of the power controller sets ``clk`` to 4 x 941 ps / G
+from ``pwr_target`` and to the run's rate while it is 0. The cycle model is the one in the
+reference model, and ``make regress`` decodes all 51 lifting sizes of both graphs.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +157,9 @@ and ``make regress`` decodes all 51 lifting sizes of both graphs.
        avail(4) = 69,111 (CYCLE_TIME4 = 61) fits. The fix holds only if no tick is lost
        (NF-2) and the tick phase and rounding are covered (NF-3).
      - slack (fit boundary with CYCLE_TIME other than 256 and SWITCH other than 0),
-       descriptors (ticks while pending), registers (CYCLE_TIME = 0 read as 1)
+       descriptors (ticks while pending), registers (CYCLE_TIME = 0 read as 1), rate_change
+       (CYCLE_TIME from the clock plan, ``clk`` following ``pwr_target``, the block ending
+       within its deadline in ticks)
    * - SR-2
      - The plan froze both sides. BG1, Z = 384, rows 3 to 4: row 4's group 1 completes while
        row 3's group 11 and row 4's group 0 hold both finished buffers. The freeze stops the
@@ -232,8 +239,13 @@ and ``make regress`` decodes all 51 lifting sizes of both graphs.
        slowest ``clk`` setting, so no tick is lost. The power controller scales the clock but
        does not stop it while a descriptor is pending. A time value from the slot timer would
        remove the case altogether.
-     - descriptors, with ``clk`` slowed and stopped while a descriptor is pending (to be
-       added)
+     - ticks and rate_change, in the runs at 3,764 and 1,882 ps: ticks every 7,528 ps while
+       a descriptor is pending, whose T is then placed one tick below and at the G = 1 fit
+       boundary, so a tick lost or counted twice changes G, and the transport block must end
+       within its deadline in ticks. In rate_change ``clk`` follows ``pwr_target`` while the
+       descriptor is pending and while its block runs. Stopping ``clk`` while a descriptor is
+       pending is forbidden by the integration notes (Slot timer and descriptors), so no run
+       stops it.
    * - NF-3
      - The phase of the first tick is not defined. A strobe seen one cycle before a tick, with
        T equal to the need in ticks and SWITCH at its reset value 0, has T - 1 whole ticks and
@@ -268,7 +280,12 @@ and ``make regress`` decodes all 51 lifting sizes of both graphs.
        exactly B code blocks for every descriptor taken, and the integration notes forbid
        sending an interrupted transport block again under its tag. Ending a transport block on
        a first beat of the pending descriptor's tag remains the proposed engine fix.
-     - realign and core_reset, with a short stream and a repeated tag (to be added)
+     - short_stream, in the run at 3,764 ps, with B = 2: a transport block one
+       code block short waits on the stream, takes and discards another tag's beats, and
+       decodes code block 0 of its tag sent again as the missing code block 1, unflagged. A
+       core reset during code block 0's load followed by the same tag and the rest of the
+       old stream decodes code block 1 as code block 0 and waits. A code block cut short
+       waits until a core reset.
    * - NF-6
      - ITER written as 0 (I_min and I_max 0). I_min was read as 1 and then as I_max, which
        is 0 again, so G = 1 fitted with a budget of zero iterations, which the status beat
