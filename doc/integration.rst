@@ -326,8 +326,8 @@ The buffer faces the south edge and drives both streams. It must meet these obli
 - The code blocks of a transport block are sent in order and complete, and transport blocks in
   descriptor order. A code block may be restarted from its first beat. The buffer must send
   exactly B code blocks for every descriptor that the engine takes, and never truncate or
-  skip one, because the engine would wait for the missing block and take the following
-  transport block's beats in its place (design review, NF-5).
+  skip one, because the engine would wait for the missing block and take beats of the same
+  tag that follow in its place (design review, NF-5).
 - A beat moves when ``sb_valid`` and ``sb_ready`` are both high, and the buffer holds its beat
   otherwise. ``sb_ready`` is low in the cycle after the last beat of every code block, so the
   next code block's first beat waits one cycle (design review, NF-4).

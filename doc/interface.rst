@@ -190,7 +190,8 @@ beat of a code block has been taken.
 
 The HARQ buffer must send exactly B code blocks for every descriptor that the engine takes. A
 transport block cut short (for example by a reset of the HARQ buffer alone) leaves the engine
-waiting for its missing code blocks until a core reset.
+waiting for its missing code blocks until a core reset or until beats with its tag come, which
+it decodes as the missing code blocks. Beats of another tag are discarded meanwhile.
 
 Hard-decision stream
 --------------------
@@ -576,10 +577,19 @@ The bench checks these rows in its runs:
   reset is a read or a TABLE_HI write, and its acknowledge time is held to the bound under
   Register port. Then a TABLE_HI write, an ALLOW write and an ALLOW read with ``rst_n``
   falling 3 to 11 cycles after ``cfg_req`` and low for 3 to 8 edges.
+- Two runs repeat ``descriptors``, ``core_reset``, ``cfg_reset`` and ``registers`` with ``clk``
+  at 3,764 and 1,882 ps, the one- and two-group rates, with ``ticks`` (ticks at twice the
+  one-group period while a descriptor is pending, on deadlines at the G = 1 fit boundary) and
+  ``rate_change`` (the same with ``clk`` following ``pwr_target`` as a power controller would
+  set it). The first adds ``short_stream``: a transport block one code block short, beats of
+  another tag, the same tag again, and a core reset in mid-load.
 
 These are not checked by a bench run: an ERRORS clear in the cycle of an event, a strobe in the
 cycle before the pending one is taken, and the two rows whose order is free. Each needs a
-request in one chosen ``clk`` cycle, and the port does not show the cycle of an access.
+request in one chosen ``clk`` cycle, and the port does not show the cycle of an access. Nor
+are a second register-port reset during a drain or a ``cfg_req`` held through a port reset
+(design review, RP-2 and RP-3), an idle ``clk`` rate slower than 3,764 ps outside ``cuts``,
+or ``clk`` stopped with a descriptor pending, which the integration notes forbid.
 
 Shift table
 -----------
