@@ -152,9 +152,10 @@ reference model, and ``make regress`` decodes all 51 lifting sizes of both graph
        late, unflagged.
      - serious
      - The deadline is in ticks of the slot timer's fixed-rate time base, and
-       avail(G) = floor((T - SWITCH) x 256 / CYCLE_TIME[G]). With a 4 ns tick the same case
-       has T = 16,468, and avail(2) = 34,841 cycles (CYCLE_TIME2 = 121) rejects G = 2, while
-       avail(4) = 69,111 (CYCLE_TIME4 = 61) fits. The fix holds only if no tick is lost
+       avail(G) = floor((T - SWITCH) x 256 / CYCLE_TIME[G]). With an 8 ns tick (at least two
+       periods of the one-group ``clk``) the same case has T = 8,233, and avail(2) = 34,551
+       cycles (CYCLE_TIME2 = 61) rejects G = 2, while avail(4) = 67,988 (CYCLE_TIME4 = 31)
+       fits. The fix holds only if no tick is lost
        (NF-2) and the tick phase and rounding are covered (NF-3).
      - slack (fit boundary with CYCLE_TIME other than 256 and SWITCH other than 0),
        descriptors (ticks while pending), registers (CYCLE_TIME = 0 read as 1), rate_change
