@@ -104,4 +104,11 @@ Not checked
   term is not shown to be needed by any run.
 - cfg_reset passes at both rates on both RTLs. It does not cut a write held by the slack
   calculation, which is where the register-port fault lies.
-- No run uses an idle rate slower than 3,764 ps or a ``clk`` period above ``cfg_clk``'s.
+- No run uses an idle rate slower than 3,764 ps. Only the cut tests (in the registers run)
+  use a ``clk`` period above ``cfg_clk``'s, 5,000 ps.
+
+With the slack run's reference following the counted tick at the take, and the cut tests
+joined to the registers run, commit 7c87c70 passes every run: ``make bench`` 12 of 12 with
+the shift-table probe built in, and ``signoff run signoff/ldpc_engine.toml --only
+design,bench`` design 14 of 14 and bench 16 of 16, the runs taking 52 s in all on a loaded
+machine (sign-off notes that more than 40 s slows gatesim and mutants).
