@@ -70,7 +70,12 @@ of branches. The other three change nothing that the ports show:
   loaded in the cycle before the start and held while busy, and `field` is first used two
   cycles after the start, with the first table word, so it is right whenever it is used.
 
-RTL freeze: the RTL was frozen at commit 51a046d and is now frozen at commit ca993f0. That
+RTL freeze: the RTL was frozen at commit 51a046d and then at commit ca993f0, which release 1.0
+carries. Commits ea0c409 and 62a1968 change it for release 1.1, each for a failing test:
+the register port drains after a port reset, the core carries out no register access and
+the shift table takes no access while the core reset is high, an access answered just before
+a core reset is not repeated after it, `pwr_busy` comes from a register, and the tick in the
+cycle that takes a descriptor is counted (Release 1.1 below). That
 commit and 99ac7c7 add the engine clock gate, which stops the clock of the calculation,
 preparation, decode core and SRAMs while the engine is idle, because idle power was 34.1% of
 full load with the whole tree running (`runs/f8_closure.rst`, design review EG-1 to EG-3).
