@@ -177,8 +177,42 @@ global placement, the early constraint check on the placed database and the floo
 
 ## Release 1.1, not yet declared
 
-Release 1.1 recovers the area that kept release 1.0 over the utilization limit, in the clock
-tree and the repair stages. It is not declared: no run of its flow has yet passed sign-off.
+Release 1.1 carries the repaired RTL and the flow that recovers the area that kept release 1.0
+over the utilization limit, in the clock tree and the repair stages. It is not declared: no
+run of it has yet passed `make signoff` from a clean checkout.
+
+The RTL of release 1.0 (ca993f0) has five faults that release 1.1 mends (commits ea0c409 and
+62a1968). Each has a bench test that fails on ca993f0 and passes on the repaired RTL:
+
+- A register-port reset dropped the request wherever the handshake stood, and the next access
+  could take the cut access's late answer (at `clk` 1,882 ps and slower a read returned the
+  previous read's word) or have its command words taken for the cut access (a TABLE_HI write
+  written twice at 8 and 12 ns). The port now drains after every reset: it raises a second
+  level, flush, once the request has fallen, and sends nothing new until the core reports
+  that it sees neither the request nor an answer. Test: the `cuts` run, which also holds the
+  first access after the reset to the bound in the interface description.
+- A core reset cleared the answer of an access carried out just before it, so the access was
+  carried out again after the reset, and a TABLE_HI request wrote the shift table in every
+  reset cycle. The core now carries out nothing while its reset is high and keeps an answer
+  through the reset while its request is up. Test: the `cuts` run (TABLE_HI, ALLOW and reads
+  with `rst_n` falling 3 to 11 cycles into the access).
+- The table preparation could write the shift table in the first cycle of a core reset. The
+  table's enable is now gated by the reset. Test: the shift-table probe that `make bench`
+  builds into the bench.
+- `pwr_busy` was a decode of three state bits, which can glitch low. It now comes from a
+  register. Test: `make check-pwr-outputs`, one of the own checks, on the synthesized netlist.
+- A tick in the cycle that takes a descriptor was not counted in T. Test: the `slack` run,
+  whose strobes carry one tick more where a tick lands at the take.
+
+The bench has twelve runs. Most set `clk` to 941 ps, and two repeat the descriptor, core
+reset, register-port reset, register, tick and rate-change tests with `clk` at the one- and
+two-group rates (3,764 and 1,882 ps), the first also the short-stream test of design review
+NF-5; in the rate-change test `clk` follows `pwr_target` as a power controller would set it.
+No run stops `clk` while a descriptor is pending, which the integration notes forbid, and no
+run uses an idle rate slower than 3,764 ps (`runs/bench_slow_rates.rst`). A review of the
+repaired port found no functional fault and three errors in the documents, now corrected
+(design review RP-1 to RP-3).
+
 Run f12 met utilization but missed setup by 3.9 ps at SS, and sign-off s18's timing reports
 on it read hold 7.2 ps short at FF in shift mode on the hop from `scan_in[2]` to its chain's
 first flop (s18 was stopped before its verdict). Run f13, `make signoff THREADS=8` in a clean
@@ -226,6 +260,11 @@ What changed from 1.0:
 - A second ECO pass of threshold swaps only (`5_eco_swaps`) chooses on the extraction of the
   first pass's routed result; the final stage reads its database (a2f35cb).
 - `make own-skew-ff` gives the clock arrivals at FF, for the hand-off notes.
+- The tree stage moves a clock sink off a point that another sink holds, since the tree
+  builder left two such sinks without a clock net on the repaired RTL's placement, and stops
+  if the builder leaves any clock pin without a net (fb68555).
+- The own checks include `check-pwr-outputs`, and the bench builds with the shift-table probe
+  under `make bench` (sign-off's bench reaches nothing inside the design, so it runs without).
 
 | Figure | Limit | f11 (release 1.0) | f12 | State of f12 | f14 (6a7e48f from the ECO's apply, not signed off) |
 |---|---|---|---|---|---|
@@ -294,6 +333,7 @@ as signed off.
 | `make place-global` | floorplan, power grid, scan flops and global placement |
 | `make place`, `make cts`, `make route`, `make final` | the remaining stages, one database each under `build/pnr` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-pwr-outputs` | every `pwr_` pin of the synthesized netlist comes from one register, gated at most by the core reset; `make check-pwr-outputs-fail` shows it rejecting a planted decode |
 | `make area` | cell area by class (registers, logic, clock gates, delay stages, tree buffers, hold, repair, port and ECO buffers) for each stage's database, against the utilization limit; `make area-fails` shows it refusing bad inputs |
 | `make signoff` | rebuilds everything, writes the model's vectors (PYTHON must have py3gpp) and runs the full sign-off and the project's own checks |
 | `make views` | the hand-off views under `build/views`: GDS, LEF abstract, Liberty at SS and FF (one session per corner), netlist, SPEF, SDC and pin order |
