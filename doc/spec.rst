@@ -189,7 +189,10 @@ Clocks and resets
 ``cfg_clk``. The two are asynchronous. The register port crosses them with a four-phase
 handshake: the request and acknowledge levels pass through two-flop synchronizers, and the
 address, write data and read data are held stable while the level that qualifies them is
-high, so they are sampled without synchronizers.
+high, so they are sampled without synchronizers. A register-port reset withdraws the request
+at once, so after each such reset the port drains with a second pair of levels (flush and
+its report from the core, each through a two-flop synchronizer) before it changes the
+command words or raises a new request.
 
 - ``clk`` feeds two branches. The engine gate (``u_engine_gate``) at the root stops the clock
   of every unit that works only on a transport block: the slack calculation, the table
