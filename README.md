@@ -171,7 +171,7 @@ Utilization is 55.46%: the clock gate clones and leaf delay stages that hold the
 area down by stage.
 
 CI (`.ci/run`, which runs `make ci`) passed on fresh clones of commit a5c0d75 in 1,256 s,
-of commit 71a0462 (synthesis with -nofsm) in 1,242 s and of commit be40eb4 in 1,291 s, with HOME empty and THREADS=4, and of commit 4629878 in 1,183 s with HOME empty at the Makefile's THREADS=8: the bench, coverage and mutant checks of the sign-off, the flow to
+of commit 71a0462 (synthesis with -nofsm) in 1,242 s and of commit be40eb4 in 1,291 s, with HOME empty and THREADS=4, and of commit 4629878 in 1,183 s with HOME empty at the Makefile's THREADS=8, and of commit 7c87c70 (the repaired RTL with the twelve-run bench) in 1,479 s with HOME empty beside a layout run, where mutants kept the same three survivors: the bench, coverage and mutant checks of the sign-off, the flow to
 global placement, the early constraint check on the placed database and the floorplan check
 (13 of 13).
 
