@@ -415,6 +415,28 @@ does not give that figure.
      - 85 port buffers moved, 81 within 5 um of their pins after legalization, scan_out[1] and [6]
        15.4 and 16.4 um; 18,289.3 um2 against f13's 18,289.0 (3 repair buffers more); not
        routed, so taken out of the flow again (commit 91acbdb) until a run routes it
+   * - f15
+     - ea0c409 (repaired RTL) from an empty build; fb68555 from the tree; 62a1968 from
+       synthesis again
+     - repair (stopped)
+     - -150.0 at global placement, +30.3 after detailed placement
+     - 0 after detailed placement
+     - \-
+     - \-
+     - \-
+     - 16,676.1 um2 synthesized with 20,622 scan flops; the tree stage first stopped on two clock
+       pins that the builder left without a net (see r15_repaired_rtl.rst); stopped once the
+       flow's inputs were final, for r15
+   * - r15
+     - c815065 from an empty build (``make signoff``, THREADS=8)
+     - global route; detailed route under way
+     - +18.4 after the tree's repair; -4.0 after global-route repair (-84.6 before it)
+     - -0.004 after global-route repair
+     - +27.8 SS, +10.6 FF after repair; +34.9 SS, +13.6 FF after global-route repair
+     - 0
+     - \-
+     - insertion 572.7 to 623.5 ps, skew 50.7 ps at SS at global route (estimate); 1,321,126 um
+       of global route, M2 34.72%
 
 Sign-off runs
 -------------
@@ -559,5 +581,7 @@ Records
 - ``f13_release_candidate.rst``: f13 from an empty build of 4629878 to detailed route, its
   ECO stage's two routes (DRT-1231, then 93 markers) and experiment e6, and t16 (output port
   buffers at their pins, at the repair stage only).
+- ``r15_repaired_rtl.rst``: the repaired RTL through the flow, the tree builder's unclocked
+  sinks (f15), and r15, ``make signoff`` from a clean checkout.
 - ``bench_slow_rates.rst``: the bench with clk at the one- and two-group rates and following
   ``pwr_target``, on the frozen and the repaired RTL, and the faults that its new checks caught.

@@ -1,0 +1,69 @@
+Runs f15 and r15: the repaired RTL
+==================================
+
+Run f15 took the repaired RTL (ea0c409) from an empty build of a clean clone with `make
+final THREADS=8`. Synthesis gave 16,676.1 um2 of cells with 20,622 scan flops (53.00% at the
+floorplan, the outline held), 19.2 um2 more than the release 1.0 netlist, for the drain's
+levels, their synchronizers and the sequence's busy register. Global placement read setup
+-150.0 ps at SS (102 endpoints) and detailed placement +30.3 ps.
+
+The tree stage then stopped while reordering scan chain 3::
+
+    Error: 4_cts.tcl, 663 invalid command name "NULL"
+
+A debug run of the stage on f15's placed database counted the clock pins without a net after
+each step. There were none before ``clock_tree_synthesis`` and two after it, the core reset
+synchronizer's first stage and a clone of a Q FIFO octet's gate::
+
+    DEBUG before_enable: 0 NULL CLK
+    DEBUG after_cts: 2 NULL CLK {u_reset_sync.stage1$_DFF_P_} {...entry\[5\].octet\[1\].u_gate.u_icg_clone_6}
+
+Each shared its point with another clock sink: the stage moves the synchronizer's first stage
+onto its second (210.7 um in f15), and a clone is placed at the mean of its cluster, which
+for a cluster of one is its sink. With both moved one row up before the tree builder, the
+count stayed 0 and the stage ran through the scan reordering (eight chains of 2,577 to 2,578
+flops). The stage now does that for every clock sink that shares its point (fb68555), and
+stops with the names if the builder still leaves a clock pin without a net. On f15's placed
+database without the move, that check stopped the stage as it must::
+
+    Error: 4_cts_nonudge.tcl, 235 CTS: 2 clock pins left without a net by the tree builder: ...
+
+f15 was started again from the tree with that commit, and once more from synthesis when the
+bench's shift-table probe found the table written in the first cycle of a core reset
+(62a1968). After the tree it read insertion 558.8 to 608.2 ps and skew 49.4 ps at SS on the
+placement estimate. It was stopped in its repair stage, because the flow's inputs were then
+final and a run from a clean checkout of them could go on to sign-off as `make signoff`.
+That run is r15.
+
+Run r15
+-------
+
+`make signoff THREADS=8 PYTHON=... SIGNOFF_CONFIG="signoff/ldpc_engine.toml -j 12 --record"`
+in a clean clone of c815065 with an empty build, started at 02:10 UTC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold (ps)
+   * - detailed placement
+     - +30.3
+     - \-
+   * - tree, before repair (estimate)
+     - -218.8
+     - -44.9 SS, -41.4 FF
+   * - after repair
+     - +18.4
+     - +27.8 SS, +10.6 FF
+   * - global route, before repair
+     - -84.6 (TNS -11.5 ns)
+     - +25.0 SS, -0.5 FF
+   * - after global-route repair
+     - -4.0 (one endpoint)
+     - +34.9 SS, +13.6 FF
+
+Global route ended without overflow (M2 34.72%, M3 29.81%, 1,321,126 um; f14 1,335,018 um),
+with insertion 572.7 to 623.5 ps and skew 50.7 ps at SS on the estimate. f14 read -14.1 ps
+after its global-route repair and mended it in the ECO stages, so detailed routing went ahead.
