@@ -67,3 +67,15 @@ in a clean clone of c815065 with an empty build, started at 02:10 UTC.
 Global route ended without overflow (M2 34.72%, M3 29.81%, 1,321,126 um; f14 1,335,018 um),
 with insertion 572.7 to 623.5 ps and skew 50.7 ps at SS on the estimate. f14 read -14.1 ps
 after its global-route repair and mended it in the ECO stages, so detailed routing went ahead.
+
+Detailed routing took 5,169 s at 8 threads (about 37 GB) and ended with 0 violations
+(38,455 after the first pass, 2,176 after the second). On the flow's extraction the ECO
+stage's choice read::
+
+    TIMING before the ECO (5_route) at SS: setup WNS -38.9 ps, TNS -1504.1 ps, hold WNS 15.7 ps, TNS 0.0 ps
+    TIMING before the ECO (5_route) at FF: setup WNS 209.7 ps, TNS 0.0 ps, hold WNS -2.8 ps, TNS -6.0 ps
+    ECO 757 cells swapped; setup WNS 5.1 ps, hold WNS 5.3 ps with the same parasitics
+    TIMING after the swaps at FF: setup WNS 209.7 ps, TNS 0.0 ps, hold WNS 4.2 ps, TNS 0.0 ps
+
+with 6 nets split and 5 scan inputs behind a delay cell. The apply, its marker rounds, the
+second pass of swaps, the final stage and the sign-off follow in the same `make signoff`.

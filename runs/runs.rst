@@ -429,14 +429,16 @@ does not give that figure.
        flow's inputs were final, for r15
    * - r15
      - c815065 from an empty build (``make signoff``, THREADS=8)
-     - global route; detailed route under way
-     - +18.4 after the tree's repair; -4.0 after global-route repair (-84.6 before it)
+     - detailed route; the ECO stages under way
+     - +18.4 after the tree's repair; -4.0 after global-route repair (-84.6 before it); -38.9
+       after detailed route; +5.1 after the ECO's choice on the same parasitics
      - -0.004 after global-route repair
-     - +27.8 SS, +10.6 FF after repair; +34.9 SS, +13.6 FF after global-route repair
+     - +27.8 SS, +10.6 FF after repair; +34.9 SS, +13.6 FF after global-route repair; -2.8 FF
+       after detailed route, +4.2 FF after the ECO's choice
      - 0
-     - \-
+     - 0 router violations (5,169 s at 8 threads)
      - insertion 572.7 to 623.5 ps, skew 50.7 ps at SS at global route (estimate); 1,321,126 um
-       of global route, M2 34.72%
+       of global route, M2 34.72%; the ECO chose 757 swaps, 6 splits and 5 scan delay cells
 
 Sign-off runs
 -------------
