@@ -234,10 +234,19 @@ stages were then run again with that split on its routed database: 0 markers aft
 `5_eco_clean`, setup +5.2 ps at SS and hold +5.2 ps at FF after the swaps pass, 54.95%
 utilization and 74.6 ps skew on its final database, and sign-off's timing reports read the
 same slacks in both modes (that sign-off run had only some checks: slack 36 of 36, electrical 13 of 13, power 4 of 4,
-placement 4 of 4, clocks 16 of 16 and ir 2 of 2 passed; routing had not ended). Every own check passed on it. What is still missing before release 1.1 is declared: `make signoff` in a clean
-checkout of the flow as it now stands, ending with SIGNOFF PASS and every own check passing,
-and the release run on the same build. `runs/f13_release_candidate.rst` and
+placement 4 of 4, clocks 16 of 16 and ir 2 of 2 passed; routing had not ended). Every own check passed on it. f14 has release 1.0's RTL; `runs/f13_release_candidate.rst` and
 `runs/f12_tree_area.rst` have the earlier runs.
+
+Run r15 (`runs/r15_repaired_rtl.rst`) is the release candidate: `make signoff THREADS=8` in a
+clean clone of c815065 (the repaired RTL and the flow as it now stands) with an empty build.
+It reached global route without overflow, with setup -4.0 ps at SS after the global-route
+repair and hold met, routed with 0 violations in 5,169 s, and its ECO stage's choice took
+setup at SS from -38.9 to +5.1 ps and hold at FF from -2.8 to +4.2 ps on the flow's
+extraction. Its ECO apply, the final stage, the sign-off and the own checks had not ended
+when this was written. Still missing before release 1.1 is declared: that `make signoff`
+ending with SIGNOFF PASS and every own check passing, the release run on the same build with
+runs/signoff.csv recorded from it, `make views` with check-lef and compare-liberty, and the
+new figures in `doc/integration.rst`.
 
 What changed from 1.0:
 - The delay stages that balance the leaves are shared: the stages that every leaf below a
