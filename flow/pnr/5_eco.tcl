@@ -294,6 +294,8 @@ for {set round 0} {$round < 3} {incr round} {
 # Clock cells, clock gates' outputs, macros and tie cells are left to the report.
 set split_nets [dict create]
 set split_setup_keep 30.0                ;# ps of setup slack that a split net must have
+set slew_limit 320.0                     ;# ps, Liberty's limit, which sign-off holds at every corner
+set split_slew [dict create]
 foreach corner {ss ff} {
   foreach name [slew_violators $corner] {
     set pin [get_pins $name]
@@ -321,6 +323,10 @@ foreach corner {ss ff} {
     }
     # Nets and pins are kept as database objects, whose names may differ in their escapes.
     set db_net [sta::sta_to_db_net $net]
+    set slew [get_property $pin slew_max]
+    if {![dict exists $split_slew $db_net] || $slew > [dict get $split_slew $db_net]} {
+      dict set split_slew $db_net $slew
+    }
     if {[get_property $pin direction] eq "input"} {
       dict set split_nets $db_net [sta::sta_to_db_pin $pin] 1
     } else {
@@ -329,9 +335,13 @@ foreach corner {ss ff} {
   }
 }
 # A split adds a buffer's delay to the loads it moves, so a net whose loads have little setup
-# slack in functional mode is left to the report.
+# slack in functional mode is left to the report, unless a pin is over Liberty's limit: in r15
+# one net kept off for 26.2 ps of slack left 13 pins at 324 ps at FF after the apply.
 set_case_analysis 0 [get_ports scan_en]
 foreach db_net [dict keys $split_nets] {
+  if {[dict get $split_slew $db_net] > $slew_limit} {
+    continue
+  }
   set worst ""
   foreach load [get_pins -quiet -of_objects [sta_net $db_net] -filter "direction == input"] {
     set slack [get_property $load slack_max]
