@@ -79,3 +79,27 @@ stage's choice read::
 
 with 6 nets split and 5 scan inputs behind a delay cell. The apply, its marker rounds, the
 second pass of swaps, the final stage and the sign-off follow in the same `make signoff`.
+
+The apply routed the six splits and five scan delay cells again with 0 markers left (3,257
+s at 8 threads), so the marker stage had nothing to do (57 s). The second pass swapped 28
+cells. The final database reads, on the flow's extraction::
+
+    TIMING after the ECO at SS: setup WNS 6.9 ps, TNS 0.0 ps, hold WNS 15.4 ps, TNS 0.0 ps
+    TIMING after the ECO at FF: setup WNS 209.7 ps, TNS 0.0 ps, hold WNS 3.8 ps, TNS 0.0 ps
+    ECO slew after the ECO at SS: 0 pins over their limit
+    ECO slew after the ECO at FF: 13 pins over their limit
+
+The 13 pins (320.2 to 324.1 ps against 320 ps) are loads of one net, a BUFx10 with 116
+loads, which the ECO's choice kept off its splits because its loads had 26.2 ps of setup
+slack, under the 30 ps a split must leave::
+
+    ECO split kept off net30476: 26.2 ps of setup slack at its loads
+
+Sign-off holds the same limit at every corner, so its electrical check may fail on them. The
+ECO now splits a net with a pin over the limit whatever the slack at its loads (35a599f).
+Its choice stage, run again on r15's routed database at 4 threads, split that net (83 of 116
+loads behind a new BUFx10) with the same 757 swaps. The effect on setup after the apply's
+route and extraction is not measured yet; r15 itself ran without that commit.
+
+The sign-off of r15 (``-j 12 --record``) started after the final stage at about 06:02 UTC;
+its bench check passed 16 of 16 items, and the rest had not ended when this was written.

@@ -429,16 +429,17 @@ does not give that figure.
        flow's inputs were final, for r15
    * - r15
      - c815065 from an empty build (``make signoff``, THREADS=8)
-     - detailed route; the ECO stages under way
+     - final database; sign-off under way
      - +18.4 after the tree's repair; -4.0 after global-route repair (-84.6 before it); -38.9
-       after detailed route; +5.1 after the ECO's choice on the same parasitics
+       after detailed route; +4.1 after the ECO's apply, +6.9 after the second pass of swaps
      - -0.004 after global-route repair
      - +27.8 SS, +10.6 FF after repair; +34.9 SS, +13.6 FF after global-route repair; -2.8 FF
-       after detailed route, +4.2 FF after the ECO's choice
+       after detailed route, +3.8 FF after the ECO stages (+15.4 SS)
      - 0
-     - 0 router violations (5,169 s at 8 threads)
+     - 0 router violations (5,169 s at 8 threads); 0 markers after the ECO's apply (3,257 s)
      - insertion 572.7 to 623.5 ps, skew 50.7 ps at SS at global route (estimate); 1,321,126 um
-       of global route, M2 34.72%; the ECO chose 757 swaps, 6 splits and 5 scan delay cells
+       of global route, M2 34.72%; the ECO chose 757 swaps, 6 splits and 5 scan delay cells,
+       the second pass 28 swaps; 13 pins of one net at 320.2 to 324.1 ps slew at FF (limit 320)
 
 Sign-off runs
 -------------
