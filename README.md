@@ -240,13 +240,16 @@ placement 4 of 4, clocks 16 of 16 and ir 2 of 2 passed; routing had not ended). 
 Run r15 (`runs/r15_repaired_rtl.rst`) is the release candidate: `make signoff THREADS=8` in a
 clean clone of c815065 (the repaired RTL and the flow as it now stands) with an empty build.
 It reached global route without overflow, with setup -4.0 ps at SS after the global-route
-repair and hold met, routed with 0 violations in 5,169 s, and its ECO stage's choice took
-setup at SS from -38.9 to +5.1 ps and hold at FF from -2.8 to +4.2 ps on the flow's
-extraction. Its ECO apply, the final stage, the sign-off and the own checks had not ended
-when this was written. Still missing before release 1.1 is declared: that `make signoff`
-ending with SIGNOFF PASS and every own check passing, the release run on the same build with
-runs/signoff.csv recorded from it, `make views` with check-lef and compare-liberty, and the
-new figures in `doc/integration.rst`.
+repair and hold met, routed with 0 violations in 5,169 s, and its ECO stages took setup at
+SS from -38.9 to +6.9 ps and hold at FF from -2.8 to +3.8 ps on the flow's extraction, with 0
+markers. On its final database 13 pins of one net read 320.2 to 324.1 ps of slew at FF
+against the 320 ps limit: the ECO had kept that net off its splits for the 26.2 ps of setup
+slack at its loads. Commit 35a599f splits such a net whatever its slack; r15 ran without it.
+r15's sign-off and own checks had not ended when this was written. Still missing before
+release 1.1 is declared: `make signoff` from a clean checkout ending with SIGNOFF PASS and
+every own check passing (r15's, or a run with 35a599f if r15's electrical check fails on
+those pins), the release run on the same build with runs/signoff.csv recorded from it, `make
+views` with check-lef and compare-liberty, and the new figures in `doc/integration.rst`.
 
 What changed from 1.0:
 - The delay stages that balance the leaves are shared: the stages that every leaf below a
