@@ -101,5 +101,37 @@ Its choice stage, run again on r15's routed database at 4 threads, split that ne
 loads behind a new BUFx10) with the same 757 swaps. The effect on setup after the apply's
 route and extraction is not measured yet; r15 itself ran without that commit.
 
-The sign-off of r15 (``-j 12 --record``) started after the final stage at about 06:02 UTC;
-its bench check passed 16 of 16 items, and the rest had not ended when this was written.
+Sign-off
+--------
+
+The sign-off of r15 (``-j 12 --record``) started after the final stage at about 06:02 UTC.
+By 07:20 UTC these checks had ended:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - size, structure, design, grid, placement, macros, power, lvs, crossings, parasitics, corners
+     - pass (crossings 8 of 8 with the drain's two levels)
+   * - bench, coverage, equiv, gatesim, mutants
+     - pass: bench 16 of 16 (59 s of runs), gatesim 24 of 24, equiv 6 of 6, mutants 2 of 2
+   * - drc, slack
+     - pass: drc 3 of 3, slack 36 of 36
+   * - electrical
+     - fail, 11 of 13: ``slew/func/FF`` and ``slew/shift/FF``, 13 pins over, worst
+       ``_192928_/C`` 0.3241 ns (at most 0.32), the net that the ECO kept off its splits
+   * - rtl
+     - fail, 4 of 6: 2,455 of 20,607 registers' next states differ from the RTL (among the
+       first unmatched, ``u_engine_control.state[0..2]`` and ``decode_start``, then most of the
+       decode core behind the engine gate and the SRAM wrappers' hold registers), and the shift
+       table's ``ce_in`` differs; 62 RTL registers and 11 netlist registers have no partner
+
+The rtl check passed on release 1.0's final database (f11), and gatesim and equiv pass here,
+so the netlist simulates as the RTL and the synthesized netlist is equivalent to it; what
+breaks the check's pairing on r15 is not traced. Its pattern resembles f8's, where the
+sequence's state machine was recoded by synthesis and every register behind the engine gate
+read as different (``f9_closure.rst``); the repaired RTL adds the sequence's busy register
+beside that state machine and gates the table's enable with the reset. The next step is the
+check on each stage's netlist, as f9 did, from the synthesized netlist on.
