@@ -117,8 +117,8 @@ By 07:20 UTC these checks had ended:
      - pass (crossings 8 of 8 with the drain's two levels)
    * - bench, coverage, equiv, gatesim, mutants
      - pass: bench 16 of 16 (59 s of runs), gatesim 24 of 24, equiv 6 of 6, mutants 2 of 2
-   * - drc, slack
-     - pass: drc 3 of 3, slack 36 of 36
+   * - drc, slack, ir
+     - pass: drc 3 of 3, slack 36 of 36, ir 2 of 2 (ended at 07:41 UTC)
    * - electrical
      - fail, 11 of 13: ``slew/func/FF`` and ``slew/shift/FF``, 13 pins over, worst
        ``_192928_/C`` 0.3241 ns (at most 0.32), the net that the ECO kept off its splits
