@@ -128,6 +128,14 @@ By 07:20 UTC these checks had ended:
        decode core behind the engine gate and the SRAM wrappers' hold registers), and the shift
        table's ``ce_in`` differs; 62 RTL registers and 11 netlist registers have no partner
 
+The run ended at about 08:05 UTC with::
+
+    SIGNOFF FAIL ldpc_engine (not signed off): 25 passed; failed: rtl, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+routing 5 of 5, sdc 21 of 21 and goals 3 of 3 also passed, and clocks, constrained and exceptions
+passed (16 of 16, 19 of 19, 3 of 3). Its 19 figures went to runs/signoff.csv of the clone only, since the run failed;
+the own checks that `make signoff` runs after it had not ended when this was written.
+
 The rtl check passed on release 1.0's final database (f11), and gatesim and equiv pass here,
 so the netlist simulates as the RTL and the synthesized netlist is equivalent to it; what
 breaks the check's pairing on r15 is not traced. Its pattern resembles f8's, where the

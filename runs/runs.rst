@@ -429,7 +429,7 @@ does not give that figure.
        flow's inputs were final, for r15
    * - r15
      - c815065 from an empty build (``make signoff``, THREADS=8)
-     - final database; sign-off: electrical and rtl fail (see r15_repaired_rtl.rst)
+     - final database; SIGNOFF FAIL, 25 passed, rtl and electrical failed (r15_repaired_rtl.rst)
      - +18.4 after the tree's repair; -4.0 after global-route repair (-84.6 before it); -38.9
        after detailed route; +4.1 after the ECO's apply, +6.9 after the second pass of swaps
      - -0.004 after global-route repair
