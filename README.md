@@ -245,11 +245,11 @@ SS from -38.9 to +6.9 ps and hold at FF from -2.8 to +3.8 ps on the flow's extra
 markers. On its final database 13 pins of one net read 320.2 to 324.1 ps of slew at FF
 against the 320 ps limit: the ECO had kept that net off its splits for the 26.2 ps of setup
 slack at its loads. Commit 35a599f splits such a net whatever its slack; r15 ran without it.
-r15's sign-off fails two checks: electrical on those 13 pins (0.3241 ns against 0.32), and
+r15's sign-off ended SIGNOFF FAIL with 25 checks passed and two failed: electrical on those 13 pins (0.3241 ns against 0.32), and
 rtl, which reads 2,455 of 20,607 registers' next states as different from the RTL, beginning
 with the sequence's state register, while gatesim (24 of 24) and equiv (6 of 6) pass; its
-cause is not traced yet. Slack (36 of 36), drc, lvs, crossings, bench, coverage and mutants
-pass on it. Still missing before release 1.1 is declared: the rtl check traced and mended,
+cause is not traced yet. Slack (36 of 36), clocks, routing, ir, drc, lvs, crossings, bench,
+coverage, gatesim and mutants pass on it. Still missing before release 1.1 is declared: the rtl check traced and mended,
 `make signoff` from a clean checkout ending with SIGNOFF PASS and every own check passing,
 the release run on the same build with runs/signoff.csv recorded from it, `make views` with
 check-lef and compare-liberty, and the new figures in `doc/integration.rst`.
