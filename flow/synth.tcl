@@ -69,10 +69,14 @@ yosys proc
 memory_collect
 memory_map
 
-# Registers marked keep in the RTL (the freeze copies) are still merged as equal flops, since
-# the attribute sits on the net. Split them to single bits and put it on each flop.
-simplemap w:* a:keep %i %ci1 {t:$*dff*} %i
-setattr -set keep 1 w:* a:keep %i %ci1 {t:$_*DFF*_} %i
+# KEEP EVERY REGISTER
+# Every register of the RTL stays a flop of its own under its own name: split to single bits,
+# each flop marked keep, so that no pass merges equal flops or drops one. The rtl check of
+# sign-off then pairs each flop with the RTL's register by name. With equal flops merged (481
+# of them, among them the RTL's own copies of high-fan-out registers), it had to pair them by
+# its random draws, and on the same netlist some draws failed and others proved it.
+simplemap {t:$*dff*}
+setattr -set keep 1 {t:$_*DFF*_}
 
 # GENERIC SYNTHESIS BY UNIT
 # State machines keep the encoding that the RTL gives them (-nofsm). Recoded one-hot, the
