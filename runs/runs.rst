@@ -440,6 +440,17 @@ does not give that figure.
      - insertion 572.7 to 623.5 ps, skew 50.7 ps at SS at global route (estimate); 1,321,126 um
        of global route, M2 34.72%; the ECO chose 757 swaps, 6 splits and 5 scan delay cells,
        the second pass 28 swaps; 13 pins of one net at 320.2 to 324.1 ps slew at FF (limit 320)
+   * - k1
+     - 716c93c (every register kept as a flop of its own), build of its own
+     - scan flops
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 21,111 flops (489 more than r15), 15,548.2 um2 of netlist cells, 53.45% at the
+       floorplan; rtl check 6 of 6 on its scan database under the default draw and --seed 3
+       (r16_release_1_1.rst)
 
 Sign-off runs
 -------------
@@ -551,6 +562,24 @@ Sign-off runs
        check that reads it ended in error
      - design 14 of 14, size 2 of 2, bench 15 of 15, coverage 3 of 3, mutants 2 of 2 (the same
        three survivors); its 7 figures in runs/signoff.csv of that checkout were not kept
+   * - s20
+     - c815065, run r15 (``make signoff``, -j 12, --record)
+     - every check
+     - SIGNOFF FAIL: 25 passed; failed rtl, electrical
+     - slew 13 pins of one net at FF, worst 0.3241 ns; rtl 2,455 of 20,607 registers; slack 36
+       of 36, gatesim 24 of 24, equiv 6 of 6 (r15_repaired_rtl.rst)
+   * - s21
+     - c815065 RTL, r15's stage databases in turn (``--only rtl``)
+     - rtl
+     - SIGNOFF PARTIAL: passed on 2_floorplan and 4_cts, failed on 3_scan, 3_place_global,
+       3_place_detail, 4_repair and every later stage
+     - on 3_scan: failed under the default draw, --seed 3 and --seed 4, proved every point
+       under --seed 2 (r16_release_1_1.rst)
+   * - s22
+     - 716c93c, run k1's scan database (``--only rtl``)
+     - rtl
+     - SIGNOFF PARTIAL, passed under the default draw and --seed 3
+     - 6 of 6, 184 s and 180 s
 
 The regression g01 (``make regress`` at commit 5c1ca60) decoded
 the 102 cases of ``model/regress.py`` (both graphs, all 51 lifting sizes, four transport
@@ -586,5 +615,7 @@ Records
   buffers at their pins, at the repair stage only).
 - ``r15_repaired_rtl.rst``: the repaired RTL through the flow, the tree builder's unclocked
   sinks (f15), and r15, ``make signoff`` from a clean checkout.
+- ``r16_release_1_1.rst``: the rtl check of r15 traced stage by stage and by draw, experiment
+  k1 (every register kept), and r16, release 1.1's ``make signoff`` from a clean checkout.
 - ``bench_slow_rates.rst``: the bench with clk at the one- and two-group rates and following
   ``pwr_target``, on the frozen and the repaired RTL, and the faults that its new checks caught.

@@ -1,0 +1,59 @@
+Run r16: release 1.1
+====================
+
+The rtl check on r15, traced
+----------------------------
+
+Sign-off of r15 (``runs/r15_repaired_rtl.rst``) failed its rtl check on 2,455 registers while
+equiv (final netlist against the synthesized one) and gatesim passed. The check was run alone
+(``signoff run <configuration> --only rtl``, its own configuration pointing ``files.odb`` at
+each of r15's stage databases in turn, the RTL of c815065 unchanged)::
+
+    stage                 default draw                     other draws
+    2_floorplan           PASS 6 of 6, 299 s
+    3_scan                FAIL 5 of 6, 2,432 of 20,615     --seed 2: PASS 6 of 6, 297 s, no point left unproved
+                                                           --seed 3: FAIL 4 of 6; --seed 4: FAIL 5 of 6
+    3_place_global        FAIL 5 of 6, 2,432
+    3_place_detail        FAIL 5 of 6, 2,329 of 20,616
+    4_cts                 PASS 6 of 6, 347 s               --seed 3: PASS 6 of 6
+    4_repair              FAIL 5 of 6
+    5_route_global        FAIL 4 of 6
+    5_route               FAIL 4 of 6
+    5_eco, 5_eco_swaps    FAIL 4 of 6
+
+The 3_scan database was also checked alone on an idle machine, with the same failure, so the
+result does not follow the load. The verdict follows the check's random draw: the same netlist
+is proved point for point under one draw and fails under three others, and the verdict changes
+between stages that change nothing in functional mode (the tree stage passes, the repair stage
+after it fails). In the failing runs the check's log folder shows a second reading of the RTL
+in an optimised form, in which the state machines are recoded and no longer pair with the
+netlist's (synthesis keeps their encodings); its report lists that reading's points, which is
+why the state registers head the list.
+
+What the draw has to decide is the pairing of registers that synthesis had merged. The
+synthesized netlist of r15 had 481 flops fewer than the RTL has registers, every one merged
+into an equal flop:
+
+=====  ==========================================================================
+Flops  RTL registers merged into an equal flop by synthesis
+=====  ==========================================================================
+  352  ``saturate.flags`` and ``saturate.low`` of the 32 check-node lanes
+   67  the top bits of ``r1`` to ``r5`` of the decoder's pipeline
+   32  ``u_write.position_mask`` (equal to the sequence's copy)
+   30  the rest: ``read_done`` of the four state banks, ``prep_start``, ``load_last[0]``,
+       ``unload_last[1:0]``, bits of ``carry_bits``, ``source``, ``lane_octets``,
+       ``r4_octets``, the state stream ring's ``sum`` and ``chunk``, ``write_tag`` and the
+       sequencer's ``i``
+=====  ==========================================================================
+
+Release 1.0's RTL (ca993f0), synthesized by the same script, leaves the same RTL registers
+without a flop of their name; f11's final database passed the check under the default draw.
+
+Experiment k1 synthesized the same RTL with every register kept as a flop of its own (each
+split to single bits and marked keep before the generic synthesis): 21,111 flops (the 481
+above and 8 that drive nothing: three capture bits of state bank 4's unused SRAM outputs and
+five of the table preparation's staging word), 15,548.2 um2 of netlist cells against r15's
+15,211.1, 53.45% at the floorplan against 53.00%. The rtl check proved every point of its
+3_scan database under the default draw (184 s) and under ``--seed 3`` (180 s), both of which
+fail on r15's. Commit 716c93c makes this the synthesis of the flow, and run r16 takes it from
+an empty build.
