@@ -57,3 +57,15 @@ five of the table preparation's staging word), 15,548.2 um2 of netlist cells aga
 3_scan database under the default draw (184 s) and under ``--seed 3`` (180 s), both of which
 fail on r15's. Commit 716c93c makes this the synthesis of the flow, and run r16 takes it from
 an empty build.
+
+The slew miss of r15
+--------------------
+
+The 13 pins over the limit on r15's final database are loads of ``net30476`` (a BUFx10 that
+the placement's repair put in, 116 loads). On r15's global-route database, with the flow's
+estimate, its worst load ``_192928_/C`` read 195.8 ps, inside the 224 ps that the global-route
+repair holds nets to (30% margin on 320 ps); extracted after detailed routing it read 324.1 ps,
+1.65 times the estimate, beyond the 1.36 seen on f7's worst nets. The ECO stage is where the
+flow mends slew on extracted parasitics, and it kept this net off its splits for the 26.2 ps of
+setup slack at its loads. It now splits every net with a pin over Liberty's limit whatever that
+slack (35a599f); r16 is the first run with that rule.
