@@ -69,3 +69,52 @@ repair holds nets to (30% margin on 320 ps); extracted after detailed routing it
 flow mends slew on extracted parasitics, and it kept this net off its splits for the 26.2 ps of
 setup slack at its loads. It now splits every net with a pin over Liberty's limit whatever that
 slack (35a599f); r16 is the first run with that rule.
+
+Run r16
+-------
+
+``make signoff THREADS=8 PYTHON=<venv with py3gpp> SIGNOFF_CONFIG="signoff/ldpc_engine.toml -j 12
+--record"`` in a clean clone of 716c93c with an empty build, started at 09:58 UTC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Stage
+     - r16
+     - r15 (for comparison)
+   * - synthesis
+     - 119,051 cells, 15,548.2 um2, 21,111 flops (SLVT 8.8%)
+     - 116,360 cells, 15,211.1 um2, 20,622 flops
+   * - floorplan
+     - 53.45% (17,088.9 um2 with scan flops)
+     - 53.00%
+   * - global placement, SS
+     - WNS -82.5 ps, TNS -6,420.0 ps, 210 endpoints
+     - WNS -72.8 ps, TNS -1,075.2 ps, 44 endpoints
+   * - detailed placement, SS
+     - +31.6 ps
+     - +30.3 ps
+   * - tree (estimate, SS)
+     - 21,036 sinks, insertion 559.6 to 599.0 ps, skew 39.5 ps (25.6 ps without the 1% tails)
+     - 20,547 sinks, 558.8 to 608.2 ps, skew 49.4 ps
+   * - after the tree's repair
+     - setup +12.8 ps SS; hold +20.3 ps SS, +11.6 ps FF
+     - +18.4 ps; +27.8 ps SS, +10.6 ps FF
+   * - global route
+     - no overflow, M2 35.31%, M3 30.75%, 1,339,891 um; insertion 570.7 to 625.6 ps, skew
+       54.9 ps (39.5 ps without the tails)
+     - no overflow, M2 34.72%, 1,321,126 um; skew 50.7 ps
+   * - global route, before its repair
+     - setup -100.6 ps SS (TNS -8.1 ns); hold +8.2 ps SS, -10.0 ps FF
+     - -84.6 ps; +25.0 ps SS, -0.5 ps FF
+   * - after global-route repair
+     - setup +9.1 ps SS; hold +20.4 ps SS, +12.7 ps FF; 3 delay cells behind scan input ports
+     - -4.0 ps; +34.9 ps SS, +13.6 ps FF
+
+The rtl check, run alone on r16's databases as they were written (default draw unless named):
+3_place_detail (scan chains stitched) 6 of 6 in 214 s, and under ``--seed 3`` in 215 s;
+4_repair 6 of 6 in 257 s. Both stages failed on r15.
+
+``make regress`` on 716c93c (the RTL of r16) decoded the 102 cases (both graphs, all 51 lifting
+sizes, each at one to four groups) with 0 failures.
