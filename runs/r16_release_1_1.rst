@@ -118,3 +118,23 @@ The rtl check, run alone on r16's databases as they were written (default draw u
 
 ``make regress`` on 716c93c (the RTL of r16) decoded the 102 cases (both graphs, all 51 lifting
 sizes, each at one to four groups) with 0 failures.
+
+Detailed routing took about 78 minutes at 8 threads (peak 39.8 GB) and ended with 0 violations
+(37,409 after the first pass, 4,204 after the second). On the flow's extraction it read::
+
+    TIMING before the ECO (5_route) at SS: setup WNS -67.0 ps, TNS -1066.6 ps, hold WNS 0.1 ps, TNS 0.0 ps
+    TIMING before the ECO (5_route) at FF: setup WNS 213.0 ps, TNS 0.0 ps, hold WNS -5.5 ps, TNS -6.8 ps
+
+The worst endpoint, ``u_ldpc_decoder.capture[51]``, is launched by APP bank 2's ``read_done``
+through its select tree (two BUFx5 with 51 and 62 loads) and two long output nets near the
+capture register (13.1 fF and 16.6 fF, 156 and 261 ps of slew); its launch clock arrives at
+562.4 ps and its capture clock at 462.3 ps. The ECO stage skipped the run, since its limit was
+-50 ps, so the first pass of r16's make signoff went to its swaps stage unchanged and was
+stopped there. The limit is now -80 ps (8fc7c0c), and r16's ECO stages were run again in the
+same clone at that commit, the stages before them unchanged. The ECO's choice then read::
+
+    ECO setup round 0: 904 cells faster, setup WNS 5.9 ps
+    ECO hold round 0: 12 cells slower, hold WNS 5.9 ps, setup WNS 5.9 ps
+    ECO 4 nets split
+    ECO 1 scan inputs behind a delay cell, for 1 faster registers
+    ECO 920 cells swapped; setup WNS 5.9 ps, hold WNS 5.9 ps with the same parasitics
