@@ -119,7 +119,7 @@ The rtl check, run alone on r16's databases as they were written (default draw u
 ``make regress`` on 716c93c (the RTL of r16) decoded the 102 cases (both graphs, all 51 lifting
 sizes, each at one to four groups) with 0 failures.
 
-Detailed routing took about 78 minutes at 8 threads (peak 39.8 GB) and ended with 0 violations
+Detailed routing took 5,045 s at 8 threads (peak 39.8 GB) and ended with 0 violations
 (37,409 after the first pass, 4,204 after the second). On the flow's extraction it read::
 
     TIMING before the ECO (5_route) at SS: setup WNS -67.0 ps, TNS -1066.6 ps, hold WNS 0.1 ps, TNS 0.0 ps
@@ -138,3 +138,20 @@ same clone at that commit, the stages before them unchanged. The ECO's choice th
     ECO 4 nets split
     ECO 1 scan inputs behind a delay cell, for 1 faster registers
     ECO 920 cells swapped; setup WNS 5.9 ps, hold WNS 5.9 ps with the same parasitics
+
+The apply (3,290 s at 8 threads, peak 41.0 GB) made the 920 swaps, placed four split buffers
+(BUFx16f on scan-enable nets of 53, 64, 39 and 62 loads, taking 36, 40, 16 and 7 of them) and
+one HB4 delay cell on a scan input, and routed them with 0 markers left (316 after its first
+pass). The marker stage had nothing to do (42 s), and the second pass of swaps found nothing to
+change::
+
+    TIMING after the ECO at SS: setup WNS 5.9 ps, TNS 0.0 ps, hold WNS 19.4 ps, TNS 0.0 ps
+    TIMING after the ECO at FF: setup WNS 212.6 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+    ECO slew after the ECO at SS: 0 pins over their limit
+    ECO slew after the ECO at FF: 0 pins over their limit
+
+Before the apply 11 pins of the scan-enable nets to the Q FIFO's clock gates read 320.3 to
+324.1 ps at FF; the splits took them under the limit. One net (``place30982``, 15 pins at 292
+to 294 ps at FF, under the limit but over the ECO's 290 ps goal) stayed unsplit for the 10.9 ps
+of setup slack at its loads. The final stage took 70 s. Flow time from synthesis to the final
+database was about 3 h 50 min at 8 threads, counting the ECO stages once.
