@@ -140,7 +140,8 @@ same clone at that commit, the stages before them unchanged. The ECO's choice th
     ECO 920 cells swapped; setup WNS 5.9 ps, hold WNS 5.9 ps with the same parasitics
 
 The apply (3,290 s at 8 threads, peak 41.0 GB) made the 920 swaps, placed four split buffers
-(BUFx16f on scan-enable nets of 53, 64, 39 and 62 loads, taking 36, 40, 16 and 7 of them) and
+(BUFx16f on nets of 53, 64, 39 and 62 loads, taking 36, 40, 16 and 7 of them; the first three
+drive the scan enables of the Q FIFO's clock gates) and
 one HB4 delay cell on a scan input, and routed them with 0 markers left (316 after its first
 pass). The marker stage had nothing to do (42 s), and the second pass of swaps found nothing to
 change::
@@ -150,8 +151,8 @@ change::
     ECO slew after the ECO at SS: 0 pins over their limit
     ECO slew after the ECO at FF: 0 pins over their limit
 
-Before the apply 11 pins of the scan-enable nets to the Q FIFO's clock gates read 320.3 to
-324.1 ps at FF; the splits took them under the limit. One net (``place30982``, 15 pins at 292
+On the routed database before the ECO, 11 clock-gate scan-enable pins on those three nets read
+320.3 to 324.1 ps at FF (the skipped pass's report); the splits took them under the limit. One net (``place30982``, 15 pins at 292
 to 294 ps at FF, under the limit but over the ECO's 290 ps goal) stayed unsplit for the 10.9 ps
 of setup slack at its loads. The final stage took 70 s. Flow time from synthesis to the final
 database was about 3 h 50 min at 8 threads, counting the ECO stages once.
