@@ -151,7 +151,7 @@ change::
     ECO slew after the ECO at SS: 0 pins over their limit
     ECO slew after the ECO at FF: 0 pins over their limit
 
-On the routed database before the ECO, 11 clock-gate scan-enable pins on those three nets read
+On the routed database before the ECO, 11 scan-enable pins of the Q FIFO's clock gates read
 320.3 to 324.1 ps at FF (the skipped pass's report); the splits took them under the limit. One net (``place30982``, 15 pins at 292
 to 294 ps at FF, under the limit but over the ECO's 290 ps goal) stayed unsplit for the 10.9 ps
 of setup slack at its loads. The final stage took 70 s. Flow time from synthesis to the final
