@@ -495,27 +495,29 @@ Two checks hold the views to the database they come from:
   block's derate, and a section missing on either side fails the target.
   ``make compare-liberty-fails`` shows that it rejects a model without one setup arc.
 
-On run f11's final database (not signed off) ``make check-lef`` passed every item (outline,
-449 pins by name and kind, 447 signal pins by edge, layer and position, both supply nets on M8
-and M9, M1 to M7 blocked), and ``make compare-liberty`` compared 124 figures at SS and FF.
-Setup, hold and clock insertion in the models equal OpenSTA's without derate within 0.05 ps.
-Clock-to-output differs in two ways:
+On run r16's final database ``make check-lef`` passed every item (outline, 449 pins by name
+and kind, 447 signal pins by edge, layer and position, both supply nets on M8 and M9, M1 to
+M7 blocked), and ``make compare-liberty`` compared 124 figures at SS and FF. Setup, hold and
+clock insertion in the models equal OpenSTA's without derate within 0.1 ps. Clock-to-output
+differs in two ways:
 
 - A model carries one arc per output, the latest, which the top also reads as the earliest.
-  The early arrival in OpenSTA lies up to 188.9 ps below the model at SS (hd_valid), so the
-  top's hold check against these outputs is that much optimistic; use the table's
-  ``output_early`` figures or flat timing for hold at the engine's outputs.
-- The late arcs differ from OpenSTA's arrival at 5 fF by -12.9 to +13.6 ps at SS and -5.9 to
+  The early arrival in OpenSTA lies up to 154.3 ps below the model at SS and 92.1 ps at FF
+  (``pwr_miss``), so the top's hold check against these outputs is that much optimistic; use
+  the table's ``output_early`` figures or flat timing for hold at the engine's outputs.
+- The late arcs differ from OpenSTA's arrival at 5 fF by -17.9 to +13.5 ps at SS and -9.1 to
   +6.3 ps at FF. OpenSTA's ``write_timing_model`` sets the SDC's port loads and derates aside,
   takes the arrival at the pin with the block's own output wire, and tables the output
   driver's lumped-load delay around it, less that delay at the driver's own wire load. Read at
   the top's load, the model therefore replaces the block's own output wire by the top's load
-  instead of adding it. Outputs whose driver carries less than 5 fF of its own wire read long
-  (pessimistic). hd_last (15.0 fF at its driver, -12.9 ps at SS, -5.9 ps at FF) and sb_ready
-  (17.9 fF, a driver 43.7 ps of wire from the pin, -9.0 ps and -4.3 ps) read short: the top
-  adds 13 ps to both late arcs at SS and 6 ps at FF. A port buffer at each pin would remove
-  the difference; the flow does not place one there yet.
+  instead of adding it. Outputs whose driver carries little wire of its own read long
+  (pessimistic); ``hd_valid`` (-17.9 ps at SS, -9.1 ps at FF) and ``sb_ready`` (-11.3 ps and
+  -6.0 ps) read short, so the top adds 18 ps to those late arcs at SS and 10 ps at FF. A port
+  buffer at each pin would remove the difference; the flow does not place one there.
 
-With the block's 5% derate, setup and hold at the inputs read up to 2.8 ps worse than the
-models, and the insertion spans 395.6 to 521.1 ps at SS. ``make check-lef-fails``
-and ``make compare-liberty-fails`` rejected their corrupted copies.
+With the block's 5% derate, OpenSTA reads the clock insertion at 398.6 to 516.7 ps at SS and
+240.3 to 327.1 ps at FF, and setup and hold at the stream and timer inputs up to 37.1 ps worse
+than the models at SS (``sb_valid`` setup) and 21.5 ps at FF (``sb_first`` setup); the top
+times the engines with that derate or flat. ``make check-lef-fails`` and ``make
+compare-liberty-fails`` rejected their corrupted copies (one pin moved by 0.048 um; the setup
+arc of ``tmr_tick`` removed).
