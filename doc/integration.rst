@@ -95,10 +95,10 @@ Clocks
 Core clock
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the north edge and drives one tree of about 20,500 registers
+``clk`` enters at the middle of the north edge and drives one tree of about 21,000 registers
 and the ten SRAM clock pins. The insertion delay from the pin to the registers is in the
 Liberty models, as the earliest and latest arrival (``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``clk``).
+``max_clock_tree_path`` on ``clk``). The figures are release 1.1's, run r16.
 
 .. list-table::
    :header-rows: 1
@@ -106,21 +106,21 @@ Liberty models, as the earliest and latest arrival (``min_clock_tree_path`` and
 
    * - Corner
      - Insertion from the ``clk`` pin (Liberty models)
-     - Measured at the registers
+     - Measured at the registers (own check, extracted parasitics, 5% derate)
    * - SS
-     - 416.5 ps earliest, 496.3 ps latest (run f11, not signed off)
-     - 509.3 to 571.8 ps over 20,533 registers (mean 538.1 ps), 506.6 to 558.7 ps at the SRAM
-       clock pins (estimate), with extracted parasitics and the 5% derate (run f11)
+     - 419.6 ps earliest, 492.1 ps latest
+     - 517.6 to 575.3 ps over 21,026 registers (mean 545.1 ps), 524.5 to 557.3 ps at the SRAM
+       clock pins (estimate)
    * - FF
-     - 250.0 ps earliest, 316.2 ps latest (run f11, not signed off)
-     - not measured
+     - 253.0 ps earliest, 311.5 ps latest
+     - 299.5 to 351.6 ps (mean 319.8 ps), 303.7 to 347.4 ps at the SRAM clock pins (estimate)
 
 The spread inside the block is specified at 80 ps, because the freeze broadcast has no room
-for more. Run f11 measured 62.4 ps at SS (own check; the sign-off clocks check reads 61.9 ps).
-The models' figures come from OpenSTA without the derate; with it, the earliest and latest arrivals at SS are
-395.6 and 521.1 ps. The arrivals also moved by more than 100 ps between the tree stage
-(placement estimate) and the extracted final database in run f7, so the top balances against
-the final views only.
+for more. Run r16 measured 57.7 ps at SS and 52.1 ps at FF (own check). The models' figures
+come from OpenSTA without the derate; with it, the earliest and latest arrivals are 398.6 and
+516.7 ps at SS and 240.3 and 327.1 ps at FF. The arrivals also moved by more than 100 ps
+between the tree stage (placement estimate) and the extracted final database in run f7, so the
+top balances against the final views only.
 
 The clock network of release 1.0 (run f11) has 9,424 cells: 2,597 clock gates and gate copies
 (833.0 um2), 6,265 BUFx2 delay stages (458.6 um2), 561 tree buffers (104.9 um2) and 137 dummy
@@ -210,7 +210,7 @@ Scan shift
 
 In shift mode one test clock at 200 MHz drives both ``clk`` and ``cfg_clk``, ``scan_en`` is
 high and every clock gate is held open. The eight chains run from ``scan_in[i]`` to
-``scan_out[i]`` on the north edge, 2,574 or 2,575 flops each (run f2), and each chain inverts
+``scan_out[i]`` on the north edge, 2,638 or 2,639 flops each (run r16), and each chain inverts
 because the scan flops have only an inverted output. Chain 0 passes from the port clock's
 flops to the core clock's through one lockup latch, which is open while ``cfg_clk`` is low.
 The two clock pins are one clock in this mode, so the top brings both from the test clock
