@@ -11,8 +11,8 @@ description, and the outline, pin places and grid in the floorplan note.
 
 Figures marked as estimates rest on the kit's SRAM models, which exist only at the typical
 corner (0.7 V, 25 C), or on the macro power that the specification assumes (8 mW per 256x256
-and 5 mW per 2048x39 macro). Figures that are still to be measured on the signed-off database
-are marked so. The block is not signed off yet, and the README lists what is open.
+and 5 mW per 2048x39 macro). The figures are those of release 1.1's layout, run r16, whose
+``make signoff`` gave SIGNOFF PASS (sign-off s24); the README gives the release's state.
 
 Four engines
 ------------
@@ -122,14 +122,11 @@ come from OpenSTA without the derate; with it, the earliest and latest arrivals 
 between the tree stage (placement estimate) and the extracted final database in run f7, so the
 top balances against the final views only.
 
-The clock network of release 1.0 (run f11) has 9,424 cells: 2,597 clock gates and gate copies
-(833.0 um2), 6,265 BUFx2 delay stages (458.6 um2), 561 tree buffers (104.9 um2) and 137 dummy
-loads (51.2 um2). With the switching of the clock nets they drive, they take 24.2 mW of the
-block's 69.1 mW of standard-cell power at full load and 1.26 of 1.81 mW idle (TT, bench
-workload, extracted parasitics). The clock pins' own power is counted with the registers.
-Run f12, which is not released, has 4,991 clock cells with 1,833 delay stages and no dummy
-loads, 16.7 mW of 61.0 mW at full load, 0.82 mW idle, and an insertion of 500.3 to 574.9 ps
-at SS with 74.6 ps of skew.
+The clock network of release 1.1 (run r16) has 6,406 cells: 2,881 clock gates and gate copies
+(924.1 um2), 2,925 delay stages (214.8 um2) and 600 tree buffers (111.5 um2). With the
+switching of the clock nets they drive, they take 19.2 mW of the block's 64.5 mW of
+standard-cell power at full load and 0.70 of 1.18 mW idle (TT, bench workload, extracted
+parasitics, own check). The clock pins' own power is counted with the registers.
 
 The port budgets in the block's constraints count from the mean arrival at the engine's
 registers, not from the ``clk`` pin. The top therefore drives each engine's ``clk`` pin
@@ -189,8 +186,8 @@ Timing is signed off at 941 ps at the slow corner (0.63 V, 100 C, 5% OCV), with 
 slow and fast (0.77 V, 0 C) corners. A setting that lowers the rail below the slow corner's
 voltage is outside the delivered views and must be timed by the modem before it is used.
 
-The block's hold margin inside is small: +4.3 ps at FF and +19.4 ps at SS in sign-off s14 on
-run f11. Flat timing of a top with its blocks has been seen to read hold inside a block 4 to
+The block's hold margin inside is small: +5.0 ps at FF and +30.0 ps at SS in sign-off s24 on
+run r16. Flat timing of a top with its blocks has been seen to read hold inside a block 4 to
 6 ps worse than the block alone, so the top should time the engines flat (both netlists, the
 block's SPEF for each copy) at FF before tape-out, and not rely on the models alone for hold.
 
@@ -260,16 +257,16 @@ table of the sign-off configuration. The top must feed each engine at least at t
    * - Figure
      - Value
    * - Static drop inside the block, from the feed points
-     - 2.32% at worst, against 3% per rail (sign-off s14 on run f11,
-       not signed off; estimate, with the specification's macro power)
+     - 2.07% at worst (14.5 mV), against 3% per rail (sign-off s24 on run r16; estimate, with
+       the specification's macro power)
    * - Power of one engine, TT, bench workload
-     - 134.7 mW as the drop analysis reads it, 84.6 mW of it the assumed SRAM power (estimate,
-       sign-off s14 on run f11)
+     - 131.2 mW as the drop analysis reads it, 84.6 mW of it the assumed SRAM power (estimate,
+       sign-off s24 on run r16)
    * - Standard-cell power, TT, four groups
-     - 69.1 mW at full load and 1.8 mW idle, with the engine clock stopped while idle
-       (extracted parasitics, own check on run f11)
+     - 64.5 mW at full load and 1.2 mW idle, with the engine clock stopped while idle
+       (extracted parasitics, own check on run r16)
    * - Four engines at full load
-     - 539 mW at TT (estimate, four times the figure above)
+     - 525 mW at TT (estimate, four times the figure above)
 
 The drops of the two levels add. The top must hold its own drop to the feed points within the
 modem's total less the block's 3%, with all four engines at full load.

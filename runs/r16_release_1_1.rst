@@ -156,3 +156,54 @@ On the routed database before the ECO, 11 scan-enable pins of the Q FIFO's clock
 to 294 ps at FF, under the limit but over the ECO's 290 ps goal) stayed unsplit for the 10.9 ps
 of setup slack at its loads. The final stage took 70 s. Flow time from synthesis to the final
 database was about 3 h 50 min at 8 threads, counting the ECO stages once.
+
+The rtl check on r16's databases as written continued: 5_route_global 6 of 6 in 258 s.
+
+Sign-off s24
+------------
+
+The sign-off of ``make signoff`` (``-j 12 --record``) started at 13:49 UTC on r16's final
+database and ended at 15:50 UTC::
+
+    PASS  rtl          6 of 6 items passed, 617 s
+    PASS  gatesim      24 of 24 items passed, 2421 s
+    PASS  mutants      2 of 2 items passed, 2490 s
+    PASS  electrical   13 of 13 items passed, 4427 s
+    PASS  slack        36 of 36 items passed, 4439 s
+    PASS  ir           2 of 2 items passed, 5742 s
+    PASS  clocks       16 of 16 items passed, 6594 s
+    PASS  routing      5 of 5 items passed, 7212 s
+    figures: ... synth_cells=1.1905e+05 cell_area_um2=19053 wire_length_um=1.0958e+06 power_mw=131.25 setup_slack_ns=0.005922 hold_slack_ns=0.005018 timed_endpoints=93116 ...
+    SIGNOFF PASS ldpc_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed too: size, structure, design, bench (16 of 16), coverage, placement,
+equiv, lvs, crossings (8 of 8), grid, drc, power, macros, parasitics, corners, exceptions,
+constrained, sdc and goals. Slack reads setup +5.9 ps at SS, +145.8 ps at TT and +213.4 ps at
+FF, hold +30.0 ps at SS, +16.7 ps at TT and +5.0 ps at FF, the same in shift mode for hold;
+clock skew 54.7 ps and clock pin slew 51.8 ps; static drop 2.07% (14.5 mV); power 131.2 mW,
+84.6 mW of it the specification's SRAM power. The three mutant survivors are those of every run
+since s02. ``runs/signoff.csv`` is this run's ``--record``.
+
+Lock is not applicable in the clone, which has no copy of the specification's lock beside it;
+the checkout it was cloned from passes ``signoff lock``.
+
+Own checks, views and the release run
+-------------------------------------
+
+The own checks, run on the final database beside the sign-off: scan shift (8 chains of 2,638 to
+2,639 flops, 1 lockup latch), four-state reset, SLVT 5.62% of 128,175 cells, outline 1.2000:1,
+clock skew 57.7 ps at SS over 21,026 registers (insertion 517.6 to 575.3 ps; 52.1 ps at FF),
+idle power 1.8% (1.179 of 64.452 mW, clock network 19.178 mW in 6,406 cells at full load) and
+the pwr_ outputs (9 of 9 from one register each) pass. Utilization fails at 55.61% (19,053.2
+um2 of cells: 924.1 um2 clock gates and clones, 214.8 um2 delay stages, 111.5 um2 tree buffers,
+282.1 um2 hold buffers, 1,197.8 um2 repair buffers), as ``signoff/pending`` records. ``make
+signoff`` runs the same checks after its sign-off.
+
+``make views check-lef compare-liberty check-lef-fails compare-liberty-fails THREADS=2`` on the
+same build: check-lef 10 of 10 (447 signal pins by edge, layer and position); compare-liberty
+124 figures, setup, hold and insertion within 0.1 ps of OpenSTA without derate, late outputs
+-17.9 to +13.5 ps at SS and -9.1 to +6.3 ps at FF, early outputs up to 154.3 ps below the
+models' single arc at SS; both demonstrations rejected their corrupted copies.
+
+The release run s25 (``signoff run signoff/ldpc_engine.toml --release -j 4 --out
+build/signoff_release``) was started on the same build at 14:00 UTC, beside s24.

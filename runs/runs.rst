@@ -451,6 +451,19 @@ does not give that figure.
      - 21,111 flops (489 more than r15), 15,548.2 um2 of netlist cells, 53.45% at the
        floorplan; rtl check 6 of 6 on its scan database under the default draw and --seed 3
        (r16_release_1_1.rst)
+   * - r16
+     - 716c93c from an empty build (``make signoff``, THREADS=8); 8fc7c0c from the ECO stage
+     - final database; release 1.1 (r16_release_1_1.rst)
+     - +12.8 after the tree's repair; +9.1 after global-route repair (-100.6 before it); -67.0
+       after detailed route; +5.9 after the ECO's apply and its second pass of swaps
+     - 0 after global-route repair
+     - +20.3 SS, +11.6 FF after repair; +20.4 SS, +12.7 FF after global-route repair; -5.5 FF
+       after detailed route, +5.0 FF after the ECO stages (+19.4 SS)
+     - 0
+     - 0 router violations (5,045 s at 8 threads); 0 markers after the ECO's apply (3,290 s)
+     - 119,051 cells and 21,111 flops synthesized; 1,339,891 um of global route, M2 35.31%; the
+       ECO chose 920 swaps, 4 splits and 1 scan delay cell, the second pass none; 55.61% and
+       19,053.2 um2 in the final database
 
 Sign-off runs
 -------------
@@ -580,6 +593,23 @@ Sign-off runs
      - rtl
      - SIGNOFF PARTIAL, passed under the default draw and --seed 3
      - 6 of 6, 184 s and 180 s
+   * - s23
+     - 716c93c, r16's databases as written (``--only rtl``)
+     - rtl
+     - SIGNOFF PARTIAL, passed on 3_place_detail (also --seed 3), 4_repair and 5_route_global
+     - 6 of 6 each, 214 to 258 s
+   * - s24
+     - 8fc7c0c, run r16 (``make signoff``, -j 12, --record)
+     - every check
+     - SIGNOFF PASS: 27 passed (lock N/A in the clone); the own checks, run beside it on the
+       same database: utilization 55.61% failed, the rest passed
+     - every item of every check passed; rtl 6 of 6, slack 36 of 36, electrical 13 of 13, ir
+       2.07%; setup +5.9 ps SS, hold +5.0 ps FF
+   * - s25
+     - 8fc7c0c, run r16 (``--release``, -j 4)
+     - every check and the release bars
+     - started beside s24 (r16_release_1_1.rst)
+     - \-
 
 The regression g01 (``make regress`` at commit 5c1ca60) decoded
 the 102 cases of ``model/regress.py`` (both graphs, all 51 lifting sizes, four transport
