@@ -616,6 +616,8 @@ the 102 cases of ``model/regress.py`` (both graphs, all 51 lifting sizes, four t
 blocks each at fit:1 to fit:4, so G = 1 to 4) and passed all 408 code blocks bit-exactly. Four
 D = 1 cases at one group (BG1 Z = 26 to 32, S = 4) took up to 15.5 cycles an iteration more
 than the cycle model with ALLOW = 8, which is why ALLOW now resets to 9.
+The regression g02 (``make regress`` at commit 716c93c, the RTL of release 1.1) decoded the
+same 102 cases with 0 failures.
 
 Records
 -------
