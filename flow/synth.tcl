@@ -71,10 +71,9 @@ memory_map
 
 # KEEP EVERY REGISTER
 # Every register of the RTL stays a flop of its own under its own name: split to single bits,
-# each flop marked keep, so that no pass merges equal flops or drops one. The rtl check of
-# sign-off then pairs each flop with the RTL's register by name. With equal flops merged (481
-# of them, among them the RTL's own copies of high-fan-out registers), it had to pair them by
-# its random draws, and on the same netlist some draws failed and others proved it.
+# each flop marked keep, so that no pass merges equal flops or drops one. With equal flops
+# merged (481 of them), sign-off's rtl check failed on one netlist under some of its random
+# draws and proved it under another; with every flop kept it passed under each draw tried.
 simplemap {t:$*dff*}
 setattr -set keep 1 {t:$_*DFF*_}
 

@@ -30,12 +30,13 @@ in an optimised form, in which the state machines are recoded and no longer pair
 netlist's (synthesis keeps their encodings); its report lists that reading's points, which is
 why the state registers head the list.
 
-What the draw has to decide is the pairing of registers that synthesis had merged. The
-synthesized netlist of r15 had 481 flops fewer than the RTL has registers, every one merged
-into an equal flop:
+The failing netlists differ from the RTL in the registers that synthesis merged: r15's
+synthesized netlist had 481 flops fewer than the RTL has registers, every one merged into an
+equal flop. How the draw decides the pairing inside the check was not traced; keeping those
+registers (experiment k1, below) removed the failures.
 
 =====  ==========================================================================
-Flops  RTL registers merged into an equal flop by synthesis
+Flops  RTL registers merged into an equal flop by synthesis in r15
 =====  ==========================================================================
   352  ``saturate.flags`` and ``saturate.low`` of the 32 check-node lanes
    67  the top bits of ``r1`` to ``r5`` of the decoder's pipeline
@@ -182,7 +183,10 @@ constrained, sdc and goals. Slack reads setup +5.9 ps at SS, +145.8 ps at TT and
 FF, hold +30.0 ps at SS, +16.7 ps at TT and +5.0 ps at FF, the same in shift mode for hold;
 clock skew 54.7 ps and clock pin slew 51.8 ps; static drop 2.07% (14.5 mV); power 131.2 mW,
 84.6 mW of it the specification's SRAM power. The three mutant survivors are those of every run
-since s02. ``runs/signoff.csv`` is this run's ``--record``.
+since s02. ``runs/signoff.csv`` is this run's ``--record``. The rtl check's list of points not proved names 436 of the kept
+flops (the lanes' saturation flags and lows, the top bits of ``r1`` to ``r5`` and the like) as
+registers of the final netlist without a partner: the check's own reading of the RTL narrows
+those duplicate bits away. Everything that reads them was proved.
 
 Lock is not applicable in the clone, which has no copy of the specification's lock beside it;
 the checkout it was cloned from passes ``signoff lock``.
