@@ -50,7 +50,7 @@ pass but utilization, 55.61% against 53% within 2 points, which makes `make sign
 | Slew at every corner, both modes | at most 0.32 ns | electrical 13 of 13 | s24 on r16 | met |
 | Clock pin slew | at most 60 ps | clocks 16 of 16, clock slew 51.8 ps | s24 on r16 | met |
 | Crossings bounded | every crossing path | crossings 8 of 8, constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3 | s24 on r16 | met |
-| Final netlist against the RTL | every register | rtl 6 of 6, every point proved; gatesim 24 of 24, equiv 6 of 6, structure 7 of 7 | s24 on r16 | met |
+| Final netlist against the RTL | every register | rtl 6 of 6 by proof (436 kept flops that duplicate other bits, such as the lanes' saturation flags, have no partner in the check's reading of the RTL and are listed as not proved); gatesim 24 of 24, equiv 6 of 6, structure 7 of 7 | s24 on r16 | met |
 | Static IR drop, power grid, power | limits of the specification | ir 2 of 2 (worst static drop 2.07%, 14.5 mV), grid 7 of 7, power 4 of 4 (131.2 mW, of which 84.6 mW the specification's SRAM power); SRAM power is the specification's assumption, so power and drop are estimates | s24 on r16 | met |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pins | all written by `make views` from r16's final database; check-lef 10 of 10; compare-liberty 124 figures: setup, hold and insertion within 0.1 ps, late outputs -17.9 to +13.5 ps at SS (cause traced: the model swaps the block's own output wire load for the table's), early outputs up to 154.3 ps below the single arc | r16, 8fc7c0c | built; differences recorded with cause in doc/integration.rst |
 | Scan, eight balanced chains | shift through every chain | 8 chains of 2,638 to 2,639 flops shift a pattern through the final netlist, 1 lockup latch (own check) | r16, 8fc7c0c | met |
@@ -140,17 +140,18 @@ The flow of release 1.1 differs from release 1.0's in these ways:
   gives the clock network's power, `make own-skew-ff` gives the clock arrivals at FF, and the
   own checks include `check-pwr-outputs`.
 
-Release 1.1 rebuilds from commit 0c6b719. In a clean clone of that commit with an empty
+Release 1.1 rebuilds from commit e7ed4ae. In a clean clone of that commit with an empty
 `build/`:
 
-    git checkout 0c6b719
+    git checkout e7ed4ae
     make signoff THREADS=8 PYTHON=<python with py3gpp>   # the flow takes about 3 h 50 min; detailed routing and the ECO's route need about 41 GB
     signoff run signoff/ldpc_engine.toml --release -j 4 --out build/signoff_release
     make views check-lef compare-liberty THREADS=4
 
-r16 itself ran 716c93c through detailed routing and 8fc7c0c from the ECO stage on; only the
-ECO stage's script differs between them, so a run of 0c6b719 from an empty build takes
-the same inputs to every stage; earlier runs repeated figure for figure at the same thread
+r16 itself ran 716c93c through detailed routing and 8fc7c0c from the ECO stage on. Between
+them and the release commit only the ECO stage's limit and a comment of the synthesis script
+differ, so a run of the release commit from an empty build takes the same inputs to every
+stage; earlier runs repeated figure for figure at the same thread
 count (f7 after f6, f14 after f13), and r16 ran at 8.
 No ECO script or metal patch of an earlier layout is kept: the ECO is a flow stage that
 chooses its changes on each run.
