@@ -201,7 +201,8 @@ idle power 1.8% (1.179 of 64.452 mW, clock network 19.178 mW in 6,406 cells at f
 the pwr_ outputs (9 of 9 from one register each) pass. Utilization fails at 55.61% (19,053.2
 um2 of cells: 924.1 um2 clock gates and clones, 214.8 um2 delay stages, 111.5 um2 tree buffers,
 282.1 um2 hold buffers, 1,197.8 um2 repair buffers), as ``signoff/pending`` records. ``make
-signoff`` runs the same checks after its sign-off.
+signoff`` ran the same checks after its sign-off with the same results and ended at 16:13 UTC
+with ``SIGN-OFF FAILED: own-checks``, utilization its only failed own check.
 
 ``make views check-lef compare-liberty check-lef-fails compare-liberty-fails THREADS=2`` on the
 same build: check-lef 10 of 10 (447 signal pins by edge, layer and position); compare-liberty

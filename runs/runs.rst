@@ -601,8 +601,8 @@ Sign-off runs
    * - s24
      - 8fc7c0c, run r16 (``make signoff``, -j 12, --record)
      - every check
-     - SIGNOFF PASS: 27 passed (lock N/A in the clone); the own checks, run beside it on the
-       same database: utilization 55.61% failed, the rest passed
+     - SIGNOFF PASS: 27 passed (lock N/A in the clone); own checks: utilization 55.61% failed,
+       the rest passed, so make signoff ended SIGN-OFF FAILED: own-checks
      - every item of every check passed; rtl 6 of 6, slack 36 of 36, electrical 13 of 13, ir
        2.07%; setup +5.9 ps SS, hold +5.0 ps FF
    * - s25
