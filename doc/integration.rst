@@ -12,7 +12,7 @@ description, and the outline, pin places and grid in the floorplan note.
 Figures marked as estimates rest on the kit's SRAM models, which exist only at the typical
 corner (0.7 V, 25 C), or on the macro power that the specification assumes (8 mW per 256x256
 and 5 mW per 2048x39 macro). The figures are those of release 1.1's layout, run r16, whose
-``make signoff`` gave SIGNOFF PASS (sign-off s24); the README gives the release's state.
+``make signoff`` and release run gave SIGNOFF PASS (sign-off s24 and s25).
 
 Four engines
 ------------

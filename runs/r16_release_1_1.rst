@@ -211,4 +211,6 @@ same build: check-lef 10 of 10 (447 signal pins by edge, layer and position); co
 models' single arc at SS; both demonstrations rejected their corrupted copies.
 
 The release run s25 (``signoff run signoff/ldpc_engine.toml --release -j 4 --out
-build/signoff_release``) was started on the same build at 14:00 UTC, beside s24.
+build/signoff_release``) was started on the same build at 14:00 UTC, beside s24, and ended
+with ``SIGNOFF PASS ldpc_engine: 28 passed`` after 8,434 s. Its record check compared the run's figures with
+``runs/signoff.csv`` as s24 had written it.

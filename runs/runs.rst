@@ -608,8 +608,8 @@ Sign-off runs
    * - s25
      - 8fc7c0c, run r16 (``--release``, -j 4)
      - every check and the release bars
-     - started beside s24 (r16_release_1_1.rst)
-     - \-
+     - SIGNOFF PASS: 28 passed, record 21 of 21 (lock N/A in the clone), 8,434 s
+     - every item of every check passed; release bars met
 
 The regression g01 (``make regress`` at commit 5c1ca60) decoded
 the 102 cases of ``model/regress.py`` (both graphs, all 51 lifting sizes, four transport

@@ -17,7 +17,7 @@ The picture is the final database of run r16, release 1.1 (cells in blue, SRAMs 
 | Release | RTL | Flow | Layout | Sign-off | State |
 |---|---|---|---|---|---|
 | 1.0 | ca993f0 | cbccf56 | run f11 | s16 (`make signoff`) and s17 (`--release`): SIGNOFF PASS; own utilization check 55.46% against 55% | delivered; rebuilds from c41e278 |
-| 1.1 | ea0c409, 62a1968 on ca993f0 | 716c93c to detailed route, 8fc7c0c from the ECO stage | run r16 | s24 (`make signoff`): SIGNOFF PASS; release run s25 not ended; own utilization check 55.61% against 55% | not declared until s25 passes |
+| 1.1 | ea0c409, 62a1968 on ca993f0 | 716c93c to detailed route, 8fc7c0c from the ECO stage | run r16 | s24 (`make signoff`) and s25 (`--release`): SIGNOFF PASS; own utilization check 55.61% against 55% | delivered; rebuilds from e7ed4ae |
 
 ## Targets and results, release 1.1
 
@@ -26,8 +26,8 @@ commit 716c93c through detailed routing, 8fc7c0c from the ECO stage, whose input
 ECO are the same at both), each with the run named; `runs/runs.rst` has the runs and
 `runs/r16_release_1_1.rst` their record. r16 is **signed off by `signoff`**: s24 (`make
 signoff`, --record) printed `SIGNOFF PASS ldpc_engine: 27 passed`. The release run s25
-(`signoff run signoff/ldpc_engine.toml --release` on the same build) has not ended; release
-1.1 is declared once it passes. The project's own checks, run on the same final database,
+(`signoff run signoff/ldpc_engine.toml --release` on the same build) printed
+`SIGNOFF PASS ldpc_engine: 28 passed`. The project's own checks, run on the same final database,
 pass but utilization, 55.61% against 53% within 2 points, which makes `make signoff` end with
 `SIGN-OFF FAILED: own-checks`; that miss stands in `signoff/pending` with its cause.
 
@@ -75,14 +75,13 @@ ports show:
   loaded in the cycle before the start and held while busy, and `field` is first used two
   cycles after the start, with the first table word, so it is right whenever it is used.
 
-## Release 1.1, not yet declared
+## Release 1.1
 
 Release 1.1 carries the repaired RTL (commits ea0c409 and 62a1968 on ca993f0) and the flow of
-commit 8fc7c0c, and is to hand off run r16's final database. `make signoff` from a clean
-checkout with an empty build gave SIGNOFF PASS (s24), and the views were written and checked
-from the same build; the release run on it (s25) has not ended, and the release is declared
-once it passes. The one miss is the own utilization check (55.61%, in `signoff/pending`).
-
+commit 8fc7c0c. It is the hand-off of run r16's final database: `make signoff` from a clean
+checkout with an empty build gave SIGNOFF PASS (s24), the release run on the same build gave
+SIGNOFF PASS (s25), and the views were written and checked from it. The one miss is the own
+utilization check (55.61%, in `signoff/pending`).
 
 The RTL of release 1.0 (ca993f0) has five faults that release 1.1 mends (commits ea0c409 and
 62a1968). Each has a bench test that fails on ca993f0 and passes on the repaired RTL:
